@@ -1,0 +1,1584 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of musanze_enc, checked against the reference model's vectors
+module musanze_enc_tb;
+
+    localparam int MAX_BEATS = 16384;
+    localparam int MAX_CHUNKS = 16384;
+    localparam int MAX_TILES = 64;
+    localparam int MODEL_LANES = 4;
+    localparam int MAX_ERRORS = 10;
+    localparam int RESET_GRACE = 4;
+    localparam int STALL_LIMIT = 20000;
+    localparam int CYCLE_LIMIT = 250000;
+    localparam int AHB_WAIT_LIMIT = 64;
+    localparam int BIST_TCK_LIMIT = 600;
+    localparam int MARCH_CYCLES = 5120;
+
+    localparam real HCLK_PERIOD_NS = 2.5;
+    localparam real DRIVE_DELAY_NS = 0.1;
+    localparam real TCK_PERIOD_NS = 20.0;
+
+    localparam logic [11:0] ADDR_ID = 12'h000;
+    localparam logic [11:0] ADDR_CONFIG = 12'h004;
+    localparam logic [11:0] ADDR_CTRL = 12'h008;
+    localparam logic [11:0] ADDR_STATUS = 12'h00C;
+    localparam logic [11:0] ADDR_TILE_COUNT = 12'h010;
+    localparam logic [11:0] ADDR_BIN_COUNT = 12'h014;
+    localparam logic [11:0] ADDR_ERROR_COUNT = 12'h018;
+
+    localparam logic [31:0] ID_VALUE = 32'h4D45_4E43;
+    localparam logic [31:0] CONFIG_VALUE = 32'h0000_0604;
+    localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+    localparam logic [31:0] IDCODE_VALUE = 32'h10E4_C001;
+
+    localparam logic [3:0] IR_CAPTURE = 4'b0101;
+    localparam logic [3:0] IR_IDCODE = 4'b0010;
+    localparam logic [3:0] IR_BYPASS = 4'b1111;
+    localparam logic [3:0] IR_MBIST_RUN = 4'b1000;
+    localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+    localparam logic [2:0] SIZE_BYTE = 3'd0;
+    localparam logic [2:0] SIZE_HALF = 3'd1;
+    localparam logic [2:0] SIZE_WORD = 3'd2;
+
+    // ports
+    logic        clk;
+    logic        rst_n;
+    logic [63:0] s_axis_pix_tdata;
+    logic        s_axis_pix_tvalid;
+    logic        s_axis_pix_tready;
+    logic        s_axis_pix_tlast;
+    logic        s_axis_pix_tuser;
+    logic [63:0] m_axis_enc_tdata;
+    logic        m_axis_enc_tvalid;
+    logic        m_axis_enc_tready;
+    logic        m_axis_enc_tlast;
+    logic        hclk;
+    logic        ahb_hresetn;
+    logic        ahb_hsel;
+    logic [11:0] ahb_haddr;
+    logic [1:0]  ahb_htrans;
+    logic        ahb_hwrite;
+    logic [2:0]  ahb_hsize;
+    logic [31:0] ahb_hwdata;
+    logic        ahb_hready;
+    logic        ahb_hreadyout;
+    logic [31:0] ahb_hrdata;
+    logic        ahb_hresp;
+    logic        tck;
+    logic        tms;
+    logic        tdi;
+    logic        tdo;
+    logic        trst_n;
+    logic        scan_en;
+    logic        scan_mode;
+    logic [15:0] scan_in;
+    logic [15:0] scan_out;
+
+    // single slave, so the bus ready is the slave's own
+    assign ahb_hready = ahb_hreadyout;
+
+    musanze_enc dut (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .s_axis_pix_tdata  (s_axis_pix_tdata),
+        .s_axis_pix_tvalid (s_axis_pix_tvalid),
+        .s_axis_pix_tready (s_axis_pix_tready),
+        .s_axis_pix_tlast  (s_axis_pix_tlast),
+        .s_axis_pix_tuser  (s_axis_pix_tuser),
+        .m_axis_enc_tdata  (m_axis_enc_tdata),
+        .m_axis_enc_tvalid (m_axis_enc_tvalid),
+        .m_axis_enc_tready (m_axis_enc_tready),
+        .m_axis_enc_tlast  (m_axis_enc_tlast),
+        .hclk              (hclk),
+        .ahb_hresetn       (ahb_hresetn),
+        .ahb_hsel          (ahb_hsel),
+        .ahb_haddr         (ahb_haddr),
+        .ahb_htrans        (ahb_htrans),
+        .ahb_hwrite        (ahb_hwrite),
+        .ahb_hsize         (ahb_hsize),
+        .ahb_hwdata        (ahb_hwdata),
+        .ahb_hready        (ahb_hready),
+        .ahb_hreadyout     (ahb_hreadyout),
+        .ahb_hrdata        (ahb_hrdata),
+        .ahb_hresp         (ahb_hresp),
+        .tck               (tck),
+        .tms               (tms),
+        .tdi               (tdi),
+        .tdo               (tdo),
+        .trst_n            (trst_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .scan_in           (scan_in),
+        .scan_out          (scan_out)
+    );
+
+    // run state
+    string test_name;
+    string case_name;
+    int errors;
+    bit finished;
+    int cycle;
+    int progress_cycle;
+    string stage;
+
+    // clocks
+    real clk_period_ns;
+    real clk_high_ns;
+    bit tck_run;
+    int tck_cycles;
+
+    initial begin
+        clk = 1'b0;
+        clk_period_ns = 1.111;
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        clk_high_ns = real'(int'(clk_period_ns * 500.0)) / 1000.0;
+        #0.25;
+        forever begin
+            #(clk_high_ns);
+            clk = 1'b1;
+            #(clk_period_ns - clk_high_ns);
+            clk = 1'b0;
+        end
+    end
+
+    initial begin
+        hclk = 1'b0;
+        #0.87;
+        forever begin
+            #(HCLK_PERIOD_NS / 2.0);
+            hclk = 1'b1;
+            #(HCLK_PERIOD_NS / 2.0);
+            hclk = 1'b0;
+        end
+    end
+
+    // The test clock can be stopped, which the TAP reset run needs.
+    initial begin
+        tck = 1'b0;
+        #3.1;
+        forever begin
+            if (!tck_run) begin
+                wait (tck_run);
+            end
+            #(TCK_PERIOD_NS / 2.0);
+            tck = 1'b1;
+            #(TCK_PERIOD_NS / 2.0);
+            tck = 1'b0;
+        end
+    end
+
+    // errors and verdict
+    function automatic void report_error(string text);
+        if (finished) begin
+            return;
+        end
+        errors++;
+        $display("ERROR at %0.3f ns: %s", $realtime, text);
+        if (errors >= MAX_ERRORS) begin
+            finished = 1'b1;
+            $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+            $finish;
+        end
+    endfunction
+
+    function automatic void stop_on_error(string text);
+        report_error(text);
+        if (!finished) begin
+            finished = 1'b1;
+            $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+            $finish;
+        end
+    endfunction
+
+    function automatic void note_progress();
+        progress_cycle = cycle;
+    endfunction
+
+    // random numbers of the bench's own, the same in every simulator
+    localparam int INPUT_STREAM = 0;
+    localparam int OUTPUT_STREAM = 1;
+    localparam int BUS_STREAM = 2;
+    logic [31:0] random_state [3];
+
+    function automatic logic [31:0] next_random(input int stream);
+        logic [31:0] value;
+        value = random_state[stream];
+        value = value ^ (value << 13);
+        value = value ^ (value >> 17);
+        value = value ^ (value << 5);
+        random_state[stream] = value;
+        return value;
+    endfunction
+
+    // vectors
+    logic [67:0]  beat_mem [MAX_BEATS];
+    logic [271:0] chunk_mem [MAX_CHUNKS];
+    logic [63:0]  tile_mem [MAX_TILES];
+    logic [31:0]  counts [3];
+
+    int n_beats;
+    int n_tiles;
+    int n_chunks;
+    int case_errors;
+    int tile_index_of [MAX_TILES];
+    bit tile_frame [MAX_TILES];
+    longint tile_bins [MAX_TILES];
+    int lane_first [MAX_TILES][8];
+    int lane_count [MAX_TILES][8];
+    int tile_chunks [MAX_TILES];
+
+    // Applies the pixel input table to beats first to n_beats - 1, from the state after the core
+    // reset, and counts the malformed tiles and the tiles that are coded.
+    function automatic void judge_input(input int first, output int malformed, output int coded);
+        bit synced;
+        int beat;
+        synced = 1'b0;
+        beat = 0;
+        malformed = 0;
+        coded = 0;
+        for (int i = first; i < n_beats; i++) begin
+            logic tuser;
+            logic tlast;
+            tuser = beat_mem[i][65];
+            tlast = beat_mem[i][64];
+            if (synced || tuser) begin
+                synced = 1'b1;
+                if (tuser && beat != 0) begin
+                    malformed++;
+                    beat = 0;
+                end
+                if (beat == 1023) begin
+                    coded++;
+                    if (!tlast) begin
+                        malformed++;
+                    end
+                    beat = 0;
+                end else if (tlast) begin
+                    malformed++;
+                    beat = 0;
+                end else begin
+                    beat++;
+                end
+            end
+        end
+    endfunction
+
+    task automatic load_case(input string name);
+        string folder;
+        int position;
+        folder = {"tests/cases/", name, "/"};
+        case_name = name;
+
+        // Markers in bits that the format keeps at zero show a file that was not read.
+        for (int i = 0; i < MAX_BEATS; i++) begin
+            beat_mem[i] = {2'b11, 66'd0};
+        end
+        for (int i = 0; i < MAX_CHUNKS; i++) begin
+            chunk_mem[i] = {16'hFFFF, 256'd0};
+        end
+        for (int i = 0; i < MAX_TILES; i++) begin
+            tile_mem[i] = {16'hFFFF, 7'h7F, 41'd0};
+        end
+        for (int i = 0; i < 3; i++) begin
+            counts[i] = '0;
+        end
+
+        $readmemh({folder, "beats.hex"}, beat_mem);
+        $readmemh({folder, "chunks.hex"}, chunk_mem);
+        $readmemh({folder, "tiles.hex"}, tile_mem);
+        $readmemh({folder, "counts.hex"}, counts);
+
+        n_beats = int'(counts[0]);
+        n_tiles = int'(counts[1]);
+        n_chunks = int'(counts[2]);
+        if ($isunknown({counts[0], counts[1], counts[2]}) || n_beats < 1 || n_tiles < 1 || n_chunks < 1) begin
+            stop_on_error($sformatf("no vectors for case %s in %s", name, folder));
+            return;
+        end
+        if (n_beats > MAX_BEATS || n_tiles > MAX_TILES || n_chunks > MAX_CHUNKS) begin
+            stop_on_error($sformatf("case %s is larger than the bench holds", name));
+            return;
+        end
+        for (int i = 0; i < n_beats; i++) begin
+            if (beat_mem[i][67:66] !== 2'b00) begin
+                stop_on_error($sformatf("beats.hex of %s has no valid line %0d", name, i));
+                return;
+            end
+        end
+        for (int t = 0; t < n_tiles; t++) begin
+            if ($isunknown(tile_mem[t]) || tile_mem[t][47:41] !== 7'd0 || tile_mem[t][39:32] !== 8'd0) begin
+                stop_on_error($sformatf("tiles.hex of %s has no valid line %0d", name, t));
+                return;
+            end
+            tile_index_of[t] = int'(tile_mem[t][63:48]);
+            tile_frame[t] = tile_mem[t][40];
+            tile_bins[t] = longint'(tile_mem[t][31:0]);
+            tile_chunks[t] = 0;
+            for (int lane = 0; lane < 8; lane++) begin
+                lane_first[t][lane] = 0;
+                lane_count[t][lane] = 0;
+            end
+        end
+
+        // Chunks come ordered by tile, lane and lane order.
+        position = 0;
+        for (int i = 0; i < n_chunks; i++) begin
+            int lane;
+            int payload;
+            if ($isunknown(chunk_mem[i])) begin
+                stop_on_error($sformatf("chunks.hex of %s has no valid line %0d", name, i));
+                return;
+            end
+            while (position < n_tiles && tile_index_of[position] != int'(chunk_mem[i][271:256])) begin
+                position++;
+            end
+            if (position == n_tiles) begin
+                stop_on_error($sformatf("chunk %0d of %s names tile %0d, out of the order of tiles.hex", i, name, chunk_mem[i][271:256]));
+                return;
+            end
+            lane = int'(chunk_mem[i][2:0]);
+            payload = int'(chunk_mem[i][15:8]);
+            if (lane >= MODEL_LANES || chunk_mem[i][7:5] != 3'd0 || payload < 1 || payload > 30) begin
+                stop_on_error($sformatf("chunk %0d of %s has a bad header", i, name));
+                return;
+            end
+            if (lane_count[position][lane] == 0) begin
+                lane_first[position][lane] = i;
+            end else if (lane_first[position][lane] + lane_count[position][lane] != i) begin
+                stop_on_error($sformatf("chunks of lane %0d in tile %0d of %s are not together", lane, position, name));
+                return;
+            end
+            lane_count[position][lane]++;
+            tile_chunks[position]++;
+        end
+        for (int t = 0; t < n_tiles; t++) begin
+            for (int lane = 0; lane < MODEL_LANES; lane++) begin
+                int last;
+                if (lane_count[t][lane] == 0) begin
+                    stop_on_error($sformatf("tile %0d of %s has no chunk of lane %0d", t, name, lane));
+                    return;
+                end
+                last = lane_first[t][lane] + lane_count[t][lane] - 1;
+                if (chunk_mem[last][4] !== 1'b1) begin
+                    stop_on_error($sformatf("last chunk of lane %0d in tile %0d of %s has no end-of-tile flag", lane, t, name));
+                    return;
+                end
+            end
+        end
+        begin
+            int coded;
+            judge_input(0, case_errors, coded);
+            if (coded != n_tiles) begin
+                stop_on_error($sformatf("beats.hex of %s makes %0d tiles by the pixel input table, tiles.hex has %0d", name, coded, n_tiles));
+                return;
+            end
+        end
+        $display("case %s: %0d beats, %0d coded tiles, %0d chunks, %0d malformed tiles", name, n_beats, n_tiles, n_chunks, case_errors);
+    endtask
+
+    function automatic longint bins_of_tiles(input int first, input int last);
+        longint sum;
+        sum = 0;
+        for (int t = first; t <= last; t++) begin
+            sum += tile_bins[t];
+        end
+        return sum;
+    endfunction
+
+    // beat index of the n-th frame start in the input, counted from 0
+    function automatic int frame_start_beat(input int frame);
+        int seen;
+        seen = 0;
+        for (int i = 0; i < n_beats; i++) begin
+            if (beat_mem[i][65]) begin
+                if (seen == frame) begin
+                    return i;
+                end
+                seen++;
+            end
+        end
+        return -1;
+    endfunction
+
+    // position in tiles.hex of the n-th tile that starts a frame
+    function automatic int frame_start_tile(input int frame);
+        int seen;
+        seen = 0;
+        for (int t = 0; t < n_tiles; t++) begin
+            if (tile_frame[t]) begin
+                if (seen == frame) begin
+                    return t;
+                end
+                seen++;
+            end
+        end
+        return -1;
+    endfunction
+
+    // pixel input
+    bit input_gaps;
+    int beats_taken;
+    int tiles_taken;
+    bit input_busy;
+
+    // Inputs change a little after the clock edge, since Verilator lets a process that wakes on
+    // the edge update its outputs before the design samples them.
+    function automatic void drive_input_idle();
+        s_axis_pix_tvalid = 1'b0;
+        s_axis_pix_tdata = {next_random(INPUT_STREAM), next_random(INPUT_STREAM)};
+        s_axis_pix_tlast = random_state[INPUT_STREAM][7];
+        s_axis_pix_tuser = random_state[INPUT_STREAM][9];
+    endfunction
+
+    // Sends beats first to last - 1 of the case, with the first one in the current clk cycle.
+    task automatic send_beats(input int first, input int last);
+        int index;
+        index = first;
+        input_busy = 1'b1;
+        while (index < last) begin
+            if (input_gaps && next_random(INPUT_STREAM) % 4 == 0) begin
+                int gap;
+                gap = 1 + int'(next_random(INPUT_STREAM) % 4);
+                if (next_random(INPUT_STREAM) % 64 == 0) begin
+                    gap = 50 + int'(next_random(INPUT_STREAM) % 350);
+                end
+                repeat (gap) begin
+                    #(DRIVE_DELAY_NS);
+                    drive_input_idle();
+                    @(posedge clk);
+                end
+            end
+            #(DRIVE_DELAY_NS);
+            s_axis_pix_tvalid = 1'b1;
+            s_axis_pix_tdata = beat_mem[index][63:0];
+            s_axis_pix_tlast = beat_mem[index][64];
+            s_axis_pix_tuser = beat_mem[index][65];
+            @(posedge clk);
+            while (s_axis_pix_tready !== 1'b1) begin
+                @(posedge clk);
+            end
+            beats_taken++;
+            if (beat_mem[index][64]) begin
+                tiles_taken++;
+            end
+            note_progress();
+            index++;
+        end
+        #(DRIVE_DELAY_NS);
+        drive_input_idle();
+        input_busy = 1'b0;
+    endtask
+
+    // coded output backpressure
+    bit output_stalls;
+
+    initial begin
+        int phase_left;
+        int phase_kind;
+        phase_left = 0;
+        phase_kind = 3;
+        forever begin
+            @(posedge clk);
+            #(DRIVE_DELAY_NS);
+            if (!output_stalls) begin
+                m_axis_enc_tready = 1'b1;
+            end else begin
+                if (phase_left == 0) begin
+                    phase_left = 20 + int'(next_random(OUTPUT_STREAM) % 1500);
+                    phase_kind = int'(next_random(OUTPUT_STREAM) % 5);
+                end
+                phase_left--;
+                case (phase_kind)
+                    0: m_axis_enc_tready = 1'b0;
+                    1: m_axis_enc_tready = (next_random(OUTPUT_STREAM) % 4 == 0);
+                    2: m_axis_enc_tready = (next_random(OUTPUT_STREAM) % 4 != 0);
+                    3: m_axis_enc_tready = next_random(OUTPUT_STREAM) % 2 == 0;
+                    default: m_axis_enc_tready = 1'b1;
+                endcase
+            end
+        end
+    end
+
+    // coded output check
+    bit judging;
+    bit bist_quiet;
+    int rst_low_edges;
+    int out_tile;
+    int out_tile_end;
+    int out_beat;
+    int chunks_seen;
+    int out_beats_seen;
+    int tiles_out;
+    int lane_seen [8];
+    logic [255:0] chunk_beats;
+    bit stalled_before;
+    logic [63:0] stalled_data;
+    logic stalled_last;
+    int tile_done_cycle [MAX_TILES];
+    int release_cycle;
+    int last_tlast_cycle;
+
+    // Restarts the expected output at tile position first, so that tiles first to last - 1 follow.
+    function automatic void expect_tiles(input int first, input int last);
+        out_tile = first;
+        out_tile_end = last;
+        out_beat = 0;
+        for (int lane = 0; lane < 8; lane++) begin
+            lane_seen[lane] = 0;
+        end
+    endfunction
+
+    function automatic string where_chunk_is(input logic [255:0] chunk);
+        for (int i = 0; i < n_chunks; i++) begin
+            if (chunk_mem[i][255:0] == chunk) begin
+                return $sformatf("it equals chunk %0d of the vectors (tile %0d, lane %0d)", i, chunk_mem[i][271:256], chunk_mem[i][2:0]);
+            end
+        end
+        return "it equals no chunk of the vectors";
+    endfunction
+
+    function automatic void check_chunk(input logic [255:0] chunk, input logic last);
+        int lane;
+        int index;
+        bit complete;
+        lane = int'(chunk[2:0]);
+        chunks_seen++;
+        if (out_tile >= out_tile_end) begin
+            report_error($sformatf("chunk after the last expected tile: %h; %s", chunk, where_chunk_is(chunk)));
+            return;
+        end
+        if (lane >= MODEL_LANES || lane_seen[lane] >= lane_count[out_tile][lane]) begin
+            report_error($sformatf("tile %0d: chunk of lane %0d beyond the %0d expected, or a chunk of a later tile before this one is complete: %h; %s",
+                out_tile, lane, lane_count[out_tile][lane & 7], chunk, where_chunk_is(chunk)));
+            return;
+        end
+        index = lane_first[out_tile][lane] + lane_seen[lane];
+        if (chunk !== chunk_mem[index][255:0]) begin
+            report_error($sformatf("tile %0d lane %0d chunk %0d differs:\n  expected %h\n  seen     %h\n  %s",
+                out_tile, lane, lane_seen[lane], chunk_mem[index][255:0], chunk, where_chunk_is(chunk)));
+        end
+        lane_seen[lane]++;
+        complete = 1'b1;
+        for (int l = 0; l < MODEL_LANES; l++) begin
+            if (lane_seen[l] != lane_count[out_tile][l]) begin
+                complete = 1'b0;
+            end
+        end
+        if (complete && last !== 1'b1) begin
+            report_error($sformatf("tile %0d: no tlast on the last beat of its last chunk", out_tile));
+        end
+        if (!complete && last === 1'b1) begin
+            report_error($sformatf("tile %0d: tlast before the tile is complete (lane %0d chunk %0d)", out_tile, lane, lane_seen[lane] - 1));
+        end
+        if (complete) begin
+            tile_done_cycle[out_tile] = cycle;
+            last_tlast_cycle = cycle;
+            out_tile++;
+            for (int l = 0; l < 8; l++) begin
+                lane_seen[l] = 0;
+            end
+        end
+    endfunction
+
+    // output monitor
+    initial begin
+        forever begin
+            @(posedge clk);
+            cycle++;
+            if (rst_n === 1'b0) begin
+                rst_low_edges++;
+            end else begin
+                rst_low_edges = 0;
+            end
+            if (rst_low_edges >= RESET_GRACE) begin
+                judging = 1'b1;
+            end
+
+            if (rst_n !== 1'b1) begin
+                // rst_n reaches the flip-flops through the two-stage synchronizer, so allow a few edges
+                out_beat = 0;
+                stalled_before = 1'b0;
+                if (rst_low_edges >= RESET_GRACE) begin
+                    if (s_axis_pix_tready !== 1'b0) begin
+                        report_error($sformatf("s_axis_pix_tready is %b during the core reset", s_axis_pix_tready));
+                    end
+                    if (m_axis_enc_tvalid !== 1'b0) begin
+                        report_error($sformatf("m_axis_enc_tvalid is %b during the core reset", m_axis_enc_tvalid));
+                    end
+                end
+            end else if (judging) begin
+                if ($isunknown(m_axis_enc_tvalid)) begin
+                    report_error("m_axis_enc_tvalid is unknown");
+                end
+                if ($isunknown(s_axis_pix_tready)) begin
+                    report_error("s_axis_pix_tready is unknown");
+                end
+                if (bist_quiet && (s_axis_pix_tready !== 1'b0 || m_axis_enc_tvalid !== 1'b0)) begin
+                    report_error($sformatf("tready %b and tvalid %b while BIST runs", s_axis_pix_tready, m_axis_enc_tvalid));
+                end
+                if (stalled_before) begin
+                    if (m_axis_enc_tvalid !== 1'b1 || m_axis_enc_tdata !== stalled_data || m_axis_enc_tlast !== stalled_last) begin
+                        report_error($sformatf("output changed while stalled: tvalid %b, tdata %h tlast %b after %h tlast %b",
+                            m_axis_enc_tvalid, m_axis_enc_tdata, m_axis_enc_tlast, stalled_data, stalled_last));
+                    end
+                end
+                if (m_axis_enc_tvalid === 1'b1 && $isunknown({m_axis_enc_tdata, m_axis_enc_tlast})) begin
+                    report_error($sformatf("unknown output beat: tdata %h tlast %b", m_axis_enc_tdata, m_axis_enc_tlast));
+                end
+                if (m_axis_enc_tvalid === 1'b1 && m_axis_enc_tready === 1'b1) begin
+                    chunk_beats[64 * out_beat +: 64] = m_axis_enc_tdata;
+                    out_beats_seen++;
+                    note_progress();
+                    if (out_beat < 3 && m_axis_enc_tlast === 1'b1) begin
+                        report_error($sformatf("tlast on beat %0d of a chunk", out_beat));
+                    end
+                    if (out_beat == 3) begin
+                        check_chunk(chunk_beats, m_axis_enc_tlast);
+                        if (m_axis_enc_tlast === 1'b1) begin
+                            tiles_out++;
+                        end
+                        out_beat = 0;
+                    end else begin
+                        out_beat++;
+                    end
+                end
+                stalled_before = m_axis_enc_tvalid === 1'b1 && m_axis_enc_tready !== 1'b1;
+                stalled_data = m_axis_enc_tdata;
+                stalled_last = m_axis_enc_tlast;
+            end
+        end
+    end
+
+    // watchdog
+    initial begin
+        forever begin
+            @(posedge clk);
+            if (!finished && cycle - progress_cycle > STALL_LIMIT) begin
+                stop_on_error($sformatf("no progress for %0d cycles while %s; %0d beats taken, %0d tiles out", STALL_LIMIT, stage, beats_taken, tiles_out));
+            end
+            if (!finished && cycle > CYCLE_LIMIT) begin
+                stop_on_error($sformatf("run longer than %0d cycles while %s", CYCLE_LIMIT, stage));
+            end
+        end
+    end
+
+    // configuration bus
+    bit ahb_busy;
+    bit ahb_judging;
+    logic [11:0] xfer_addr [16];
+    logic        xfer_write [16];
+    logic [2:0]  xfer_size [16];
+    logic [31:0] xfer_wdata [16];
+    logic [31:0] xfer_rdata [16];
+    int          xfer_waits [16];
+    int          first_address_waits;
+
+    // Between transfers the bus carries idle cycles and transfers to other slaves, which must be ignored.
+    function automatic void drive_bus_idle();
+        logic [31:0] value;
+        value = next_random(BUS_STREAM);
+        ahb_hsel = value[0];
+        ahb_htrans = value[0] ? 2'b00 : {value[1], 1'b0};
+        ahb_haddr = value[1] ? ADDR_CTRL : value[13:2];
+        ahb_hwrite = value[14];
+        ahb_hsize = SIZE_WORD;
+        ahb_hwdata = next_random(BUS_STREAM) & 32'hFFFF_FFFE;
+    endfunction
+
+    initial begin
+        forever begin
+            @(posedge hclk);
+            if (ahb_judging && ahb_hresp !== 1'b0) begin
+                report_error($sformatf("ahb_hresp is %b", ahb_hresp));
+            end
+            #(DRIVE_DELAY_NS);
+            if (!ahb_busy) begin
+                drive_bus_idle();
+            end
+        end
+    end
+
+    function automatic void drive_address(input int i);
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = xfer_addr[i];
+        ahb_hwrite = xfer_write[i];
+        ahb_hsize = xfer_size[i];
+    endfunction
+
+    // Runs transfers 0 to count - 1 back to back. With in_cycle set the caller stands in the hclk
+    // cycle of the first address phase, else that phase starts after the next edge.
+    task automatic ahb_run(input int count, input bit in_cycle);
+        ahb_busy = 1'b1;
+        if (!in_cycle) begin
+            @(posedge hclk);
+        end
+        #(DRIVE_DELAY_NS);
+        drive_address(0);
+        for (int i = 0; i <= count; i++) begin
+            int waits;
+            waits = 0;
+            @(posedge hclk);
+            while (ahb_hreadyout !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
+                waits++;
+                @(posedge hclk);
+            end
+            if (waits >= AHB_WAIT_LIMIT) begin
+                report_error($sformatf("ahb_hreadyout low for %0d cycles in transfer %0d at %h", waits, i == 0 ? 0 : i - 1, xfer_addr[i == 0 ? 0 : i - 1]));
+            end
+            if (i == 0) begin
+                first_address_waits = waits;
+            end else begin
+                xfer_rdata[i - 1] = ahb_hrdata;
+                xfer_waits[i - 1] = waits;
+                if (ahb_hresp !== 1'b0) begin
+                    report_error($sformatf("ahb_hresp is %b at the end of a transfer at %h", ahb_hresp, xfer_addr[i - 1]));
+                end
+            end
+            if (i < count) begin
+                #(DRIVE_DELAY_NS);
+                ahb_hwdata = xfer_write[i] ? xfer_wdata[i] : next_random(BUS_STREAM);
+                if (i + 1 < count) begin
+                    drive_address(i + 1);
+                end else begin
+                    ahb_hsel = 1'b0;
+                    ahb_htrans = 2'b00;
+                end
+            end
+        end
+        note_progress();
+        ahb_busy = 1'b0;
+    endtask
+
+    function automatic void queue_transfer(input int i, input logic [11:0] addr, input bit write, input logic [2:0] size, input logic [31:0] data);
+        xfer_addr[i] = addr;
+        xfer_write[i] = write;
+        xfer_size[i] = size;
+        xfer_wdata[i] = data;
+        xfer_rdata[i] = 'x;
+        xfer_waits[i] = 0;
+    endfunction
+
+    task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, output int waits);
+        queue_transfer(0, addr, 1'b0, SIZE_WORD, '0);
+        ahb_run(1, 1'b0);
+        data = xfer_rdata[0];
+        waits = xfer_waits[0];
+    endtask
+
+    task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size);
+        queue_transfer(0, addr, 1'b1, size, data);
+        ahb_run(1, 1'b0);
+    endtask
+
+    task automatic check_register(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string name);
+        logic [31:0] data;
+        int waits;
+        ahb_read(addr, data, waits);
+        if ((data & mask) !== (expected & mask)) begin
+            report_error($sformatf("%s reads %h, expected %h (mask %h)", name, data, expected, mask));
+        end
+        if ((addr == ADDR_CTRL || addr == ADDR_STATUS) && waits != 0) begin
+            report_error($sformatf("%s took %0d wait states, expected none", name, waits));
+        end
+    endtask
+
+    task automatic check_counters(input int tiles, input longint bin_total, input int malformed);
+        check_register(ADDR_TILE_COUNT, tiles, 32'hFFFF_FFFF, "TILE_COUNT");
+        check_register(ADDR_BIN_COUNT, bin_total[31:0], 32'hFFFF_FFFF, "BIN_COUNT");
+        check_register(ADDR_ERROR_COUNT, malformed, 32'hFFFF_FFFF, "ERROR_COUNT");
+    endtask
+
+    // Reads a counter while it may change and checks that the value lies between the bench's own
+    // counts before the address phase and after the completion.
+    task automatic check_counter_in_flight(input logic [11:0] addr);
+        logic [31:0] data;
+        int waits;
+        longint low;
+        longint high;
+        if (addr == ADDR_TILE_COUNT) begin
+            low = longint'(tiles_out);
+        end else begin
+            low = bins_of_tiles(0, tiles_out - 1);
+        end
+        ahb_read(addr, data, waits);
+        if (addr == ADDR_TILE_COUNT) begin
+            high = longint'(tiles_out);
+        end else begin
+            high = bins_of_tiles(0, tiles_taken - 1);
+        end
+        if ($isunknown(data) || longint'(data) < low || longint'(data) > high) begin
+            report_error($sformatf("counter at %h read %0d during traffic, expected %0d to %0d", addr, data, low, high));
+        end else begin
+            $display("counter at %h read %0d during traffic (bounds %0d to %0d, %0d wait states)", addr, data, low, high, waits);
+        end
+    endtask
+
+    // test access port
+    task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+        tms = tms_value;
+        tdi = tdi_value;
+        tck_run = 1'b1;
+        @(posedge tck);
+        tck_cycles++;
+        tdo_value = tdo;
+        @(negedge tck);
+        note_progress();
+    endtask
+
+    task automatic tap_reset_by_tms();
+        logic unused;
+        @(negedge tck);
+        repeat (5) begin
+            tap_step(1'b1, 1'b0, unused);
+        end
+        tap_step(1'b0, 1'b0, unused);
+    endtask
+
+    // From Run-Test/Idle through an instruction scan and back
+    task automatic tap_load_ir(input logic [3:0] code);
+        logic [3:0] captured;
+        logic bit_out;
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        for (int i = 0; i < 4; i++) begin
+            tap_step(i == 3, code[i], bit_out);
+            captured[i] = bit_out;
+        end
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        if (captured !== IR_CAPTURE) begin
+            report_error($sformatf("instruction register captured %b, expected %b", captured, IR_CAPTURE));
+        end
+    endtask
+
+    // From Run-Test/Idle through a data scan of width bits and back
+    task automatic tap_scan_dr(input int width, input logic [31:0] data_in, output logic [31:0] data_out);
+        logic bit_out;
+        data_out = '0;
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        for (int i = 0; i < width; i++) begin
+            tap_step(i == width - 1, data_in[i], bit_out);
+            data_out[i] = bit_out;
+        end
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+    endtask
+
+    task automatic check_idcode(input string when);
+        logic [31:0] value;
+        tap_scan_dr(32, 32'h0, value);
+        if (value !== IDCODE_VALUE) begin
+            report_error($sformatf("IDCODE %s reads %h, expected %h", when, value, IDCODE_VALUE));
+        end
+    endtask
+
+    // Polls done through MBIST_RUN's own register while the run goes on. The first scan comes
+    // right after the run starts and must read 0.
+    task automatic poll_bist_done(input int start_cycle, output int done_cycle);
+        logic [31:0] value;
+        int start_tck;
+        int polls;
+        start_tck = tck_cycles;
+        polls = 0;
+        done_cycle = -1;
+        while (done_cycle < 0 && tck_cycles - start_tck < BIST_TCK_LIMIT) begin
+            tap_scan_dr(1, 32'h0, value);
+            if (value[0] === 1'b1) begin
+                done_cycle = cycle;
+            end else if (value[0] !== 1'b0) begin
+                report_error($sformatf("MBIST_RUN reads %b", value[0]));
+            end
+            if (polls == 0 && done_cycle >= 0) begin
+                report_error("MBIST_RUN reads done high in the first scan after the run started");
+            end
+            polls++;
+        end
+        if (done_cycle < 0) begin
+            report_error($sformatf("MBIST_RUN still reads done low after %0d test clock cycles", BIST_TCK_LIMIT));
+        end else begin
+            $display("BIST done seen in poll %0d, %0d clk cycles after MBIST_RUN", polls, done_cycle - start_cycle);
+        end
+    endtask
+
+    task automatic read_bist_status(output logic [12:0] status);
+        logic [31:0] value;
+        tap_scan_dr(13, 32'h0, value);
+        status = value[12:0];
+    endtask
+
+    // clk cycles from the core reset's release
+    function automatic int run_cycles();
+        if (last_tlast_cycle > release_cycle) begin
+            return last_tlast_cycle - release_cycle;
+        end
+        return cycle - release_cycle;
+    endfunction
+
+    // a little after the next rising edge of hclk
+    task automatic next_hclk_cycle();
+        @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+    endtask
+
+    // start-up
+    task automatic start_up();
+        stage = "reset";
+        repeat (16) @(posedge clk);
+        #3.3;
+        trst_n = 1'b1;
+        next_hclk_cycle();
+        ahb_hresetn = 1'b1;
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+        @(posedge clk);
+        release_cycle = cycle;
+        @(posedge hclk);
+        ahb_judging = 1'b1;
+        check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        check_register(ADDR_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG");
+        @(posedge clk);
+    endtask
+
+    // Waits until the expected tiles are out and the input is sent, then for a quiet spell.
+    task automatic wait_output_done();
+        stage = "waiting for the coded output";
+        while (out_tile < out_tile_end || input_busy) begin
+            @(posedge clk);
+        end
+        stage = "checking that the output stays quiet";
+        repeat (400) begin
+            @(posedge clk);
+            note_progress();
+        end
+        if (out_beat != 0) begin
+            report_error($sformatf("a partial chunk of %0d beats is left", out_beat));
+        end
+    endtask
+
+    task automatic run_stream();
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+        wait_output_done();
+        if (beats_taken != n_beats) begin
+            report_error($sformatf("%0d beats taken, expected %0d", beats_taken, n_beats));
+        end
+    endtask
+
+    task automatic closing_counts(input int first_tile, input int malformed);
+        stage = "reading the counters";
+        check_counters(n_tiles - first_tile, bins_of_tiles(first_tile, n_tiles - 1), malformed);
+        if (tiles_out != n_tiles - first_tile) begin
+            report_error($sformatf("%0d tiles seen on the output, expected %0d", tiles_out, n_tiles - first_tile));
+        end
+    endtask
+
+    // runs
+    task automatic run_workload();
+        logic [31:0] config_value;
+        int waits;
+        int lanes;
+        int window;
+        longint window_bins;
+        ahb_read(ADDR_CONFIG, config_value, waits);
+        lanes = int'(config_value[3:0]);
+        run_stream();
+        closing_counts(0, case_errors);
+        // Steady window: from the tlast beat of tile 1 to the tlast beat of tile 8, the time in which
+        // tiles 2 to 8 are coded, so that the first tile's start and the last tile's drain stay out.
+        if (n_tiles < 10 || lanes < 1) begin
+            report_error($sformatf("no steady window with %0d tiles and %0d lanes", n_tiles, lanes));
+        end else begin
+            window = tile_done_cycle[8] - tile_done_cycle[1];
+            window_bins = bins_of_tiles(2, 8);
+            $display("FIGURE bins_per_lane_cycle %0.4f", real'(window_bins) / (real'(lanes) * real'(window)));
+            $display("FIGURE mpixel_per_s %0.1f", real'(7 * 4096) * 900.0 / real'(window));
+            $display("steady window: %0d cycles, %0d bins, %0d lanes", window, window_bins, lanes);
+        end
+    endtask
+
+    task automatic run_reset_core();
+        int frame_beat;
+        int frame_tile;
+        int frame_errors;
+        int frame_coded;
+        int chunks_before;
+        bit ready_lost;
+        frame_beat = frame_start_beat(1);
+        frame_tile = frame_start_tile(1);
+        if (frame_beat < 1024 || frame_tile < 1) begin
+            stop_on_error("the case has no second frame");
+        end
+        expect_tiles(0, frame_tile);
+        @(posedge clk);
+
+        // frame 0's first tile and half of its second
+        stage = "sending frame 0";
+        send_beats(0, 1024 + 512);
+        stage = "waiting for output of frame 0";
+        while (chunks_seen == 0) begin
+            @(posedge clk);
+        end
+        chunks_before = chunks_seen;
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b0;
+        $display("core reset at %0.3f ns with %0d chunks out", $realtime, chunks_before);
+
+        // The registers answer while the core is in reset.
+        stage = "core reset";
+        repeat (10) @(posedge hclk);
+        check_register(ADDR_STATUS, 32'h0, 32'h1, "STATUS in core reset");
+        check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL in core reset");
+        ahb_write(ADDR_CTRL, 32'h0, SIZE_WORD);
+        check_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL written with 0 in core reset");
+        ahb_write(ADDR_CTRL, 32'h1, SIZE_WORD);
+        check_register(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL written with 1 in core reset");
+        begin
+            logic [31:0] data;
+            int waits;
+            ahb_read(ADDR_TILE_COUNT, data, waits);
+            if (data !== 32'd0 || waits != 0) begin
+                report_error($sformatf("TILE_COUNT in core reset reads %h after %0d wait states, expected 0 at once", data, waits));
+            end
+        end
+        repeat (40) @(posedge clk);
+        if (chunks_seen != chunks_before) begin
+            report_error("chunks came out during the core reset");
+        end
+
+        // Frame 1 from its first beat, presented as the reset ends
+        expect_tiles(frame_tile, n_tiles);
+        tiles_out = 0;
+        @(posedge clk);
+        #0.4;
+        rst_n = 1'b1;
+        release_cycle = cycle + 1;
+        fork
+            send_beats(frame_beat, n_beats);
+        join_none
+        @(posedge clk);
+        if (s_axis_pix_tready === 1'b1) begin
+            report_error("s_axis_pix_tready high at the first clk edge after the core reset, before its synchronizer");
+        end
+        wait_output_done();
+        judge_input(frame_beat, frame_errors, frame_coded);
+        if (frame_coded != n_tiles - frame_tile) begin
+            stop_on_error($sformatf("beats of frame 1 make %0d tiles, tiles.hex has %0d", frame_coded, n_tiles - frame_tile));
+        end
+        closing_counts(frame_tile, frame_errors);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+
+        // In scan mode rst_n drives the core reset directly, past its synchronizer.
+        stage = "scan mode with rst_n high";
+        @(posedge clk);
+        #0.3;
+        scan_mode = 1'b1;
+        ready_lost = 1'b0;
+        repeat (8) begin
+            @(posedge clk);
+            #0.2;
+            ready_lost |= s_axis_pix_tready !== 1'b1;
+        end
+        if (ready_lost) begin
+            report_error("s_axis_pix_tready fell after scan_mode rose with rst_n high");
+        end
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS in scan mode with rst_n high");
+
+        stage = "core reset in scan mode";
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b0;
+        @(posedge clk);
+        #0.2;
+        if (s_axis_pix_tready !== 1'b0) begin
+            report_error("s_axis_pix_tready still high one clk edge after rst_n fell in scan mode");
+        end
+        repeat (RESET_GRACE + 4) @(posedge clk);
+        check_register(ADDR_STATUS, 32'h0, 32'h1, "STATUS in core reset in scan mode");
+
+        // frame 1 again, coded with scan_mode still high
+        stage = "frame 1 in scan mode";
+        expect_tiles(frame_tile, n_tiles);
+        tiles_out = 0;
+        @(posedge clk);
+        #0.4;
+        rst_n = 1'b1;
+        fork
+            send_beats(frame_beat, n_beats);
+        join_none
+        wait_output_done();
+        closing_counts(frame_tile, frame_errors);
+        scan_mode = 1'b0;
+    endtask
+
+    task automatic run_reset_ahb();
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+
+        // stop the input at the next tile boundary so that CTRL differs from its reset value
+        stage = "waiting for tile 1 on the input";
+        while (beats_taken < 1024 + 300) begin
+            @(posedge clk);
+        end
+        ahb_write(ADDR_CTRL, 32'h0, SIZE_WORD);
+        check_register(ADDR_CTRL, 32'h0, 32'h1, "CTRL after writing 0");
+        stage = "waiting for output";
+        while (chunks_seen < 2) begin
+            @(posedge clk);
+        end
+
+        // First pulse: a counter read in flight and a write during the reset are dropped.
+        stage = "fabric reset";
+        ahb_busy = 1'b1;
+        next_hclk_cycle();
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = ADDR_TILE_COUNT;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = SIZE_WORD;
+        next_hclk_cycle();
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        next_hclk_cycle();
+        if (ahb_hreadyout !== 1'b0) begin
+            $display("note: the counter read was not in flight when the fabric reset came");
+        end
+        ahb_hresetn = 1'b0;
+        next_hclk_cycle();
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = ADDR_CTRL;
+        ahb_hwrite = 1'b1;
+        next_hclk_cycle();
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = 32'h0;
+        repeat (3) begin
+            next_hclk_cycle();
+        end
+        ahb_hresetn = 1'b1;
+        queue_transfer(0, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+        ahb_run(1, 1'b1);
+        if (first_address_waits != 0 || xfer_waits[0] != 0) begin
+            report_error($sformatf("read of CTRL in the first cycle after the fabric reset waited %0d and %0d cycles", first_address_waits, xfer_waits[0]));
+        end
+        if (xfer_rdata[0] !== CTRL_RESET) begin
+            report_error($sformatf("CTRL reads %h after the fabric reset, expected %h", xfer_rdata[0], CTRL_RESET));
+        end
+
+        // Second pulse: a write and a read in the first cycles after the release.
+        stage = "waiting for tile 3 on the input";
+        while (beats_taken < 3 * 1024 + 200) begin
+            @(posedge clk);
+        end
+        stage = "fabric reset";
+        ahb_busy = 1'b1;
+        next_hclk_cycle();
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hresetn = 1'b0;
+        repeat (4) begin
+            next_hclk_cycle();
+        end
+        ahb_hresetn = 1'b1;
+        queue_transfer(0, ADDR_CTRL, 1'b1, SIZE_WORD, 32'h0);
+        queue_transfer(1, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+        queue_transfer(2, ADDR_CTRL, 1'b1, SIZE_WORD, 32'h1);
+        queue_transfer(3, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+        ahb_run(4, 1'b1);
+        if (first_address_waits != 0) begin
+            report_error($sformatf("write of CTRL in the first cycle after the fabric reset waited %0d cycles", first_address_waits));
+        end
+        if (xfer_rdata[1] !== 32'h0 || xfer_rdata[3] !== 32'h1) begin
+            report_error($sformatf("CTRL reads %h and %h after writes of 0 and 1 right after the fabric reset", xfer_rdata[1], xfer_rdata[3]));
+        end
+
+        wait_output_done();
+        closing_counts(0, case_errors);
+        check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL");
+    endtask
+
+    task automatic run_reset_tap();
+        logic bit_out;
+        logic [31:0] value;
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+
+        // Leave BYPASS as the instruction and the controller in Pause-DR, so that a reset that
+        // fails shows in the first scan.
+        stage = "test access before the TAP reset";
+        tap_reset_by_tms();
+        check_idcode("after reset");
+        tap_load_ir(IR_BYPASS);
+        tap_scan_dr(8, 32'h5A, value);
+        if (value[7:1] !== 7'h5A || value[0] !== 1'b0) begin
+            report_error($sformatf("BYPASS passes %h for %h", value[7:0], 8'h5A));
+        end
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+
+        stage = "waiting for tile 1 on the input";
+        while (beats_taken < 1024 + 300) begin
+            @(posedge clk);
+        end
+
+        // TAP reset with the test clock stopped
+        stage = "TAP reset";
+        tck_run = 1'b0;
+        #(2.5 * TCK_PERIOD_NS);
+        if (tck !== 1'b0) begin
+            stop_on_error("the test clock did not stop");
+        end
+        #7.7;
+        trst_n = 1'b0;
+        #45.0;
+        trst_n = 1'b1;
+        #13.0;
+
+        // first TCK cycle: Test-Logic-Reset to Run-Test/Idle, then the IDCODE scan
+        tap_step(1'b0, 1'b0, bit_out);
+        check_idcode("in the first scan after the TAP reset");
+        tap_load_ir(IR_BYPASS);
+        tap_load_ir(IR_IDCODE);
+        check_idcode("after loading IDCODE");
+
+        wait_output_done();
+        closing_counts(0, case_errors);
+    endtask
+
+    task automatic run_malformed();
+        run_stream();
+        closing_counts(0, case_errors);
+    endtask
+
+    task automatic run_ahb_regs();
+        stage = "register checks";
+
+        // values after reset
+        check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        check_register(ADDR_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG");
+        check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL");
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+        check_counters(0, 0, 0);
+
+        // CTRL write and read back, and narrow writes
+        ahb_write(ADDR_CTRL, 32'h0, SIZE_WORD);
+        check_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing 0");
+        ahb_write(ADDR_CTRL, 32'h1, SIZE_WORD);
+        check_register(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after writing 1");
+        ahb_write(ADDR_CTRL | 12'h1, 32'h0, SIZE_BYTE);
+        check_register(ADDR_CTRL, 32'h1, 32'h1, "CTRL after a byte write of 0 to byte 1");
+        ahb_write(ADDR_CTRL | 12'h2, 32'h0, SIZE_HALF);
+        check_register(ADDR_CTRL, 32'h1, 32'h1, "CTRL after a halfword write of 0 to bytes 2 and 3");
+        ahb_write(ADDR_CTRL, 32'hFFFF_FF00, SIZE_BYTE);
+        check_register(ADDR_CTRL, 32'h0, 32'h1, "CTRL after a byte write of 0 to byte 0");
+        ahb_write(ADDR_CTRL, 32'h1, SIZE_WORD);
+        check_register(ADDR_CTRL, 32'h1, 32'h1, "CTRL after writing 1");
+
+        // read-only and reserved addresses
+        ahb_write(ADDR_ID, 32'h0, SIZE_WORD);
+        ahb_write(ADDR_CONFIG, 32'h0, SIZE_WORD);
+        ahb_write(ADDR_STATUS, 32'h0, SIZE_WORD);
+        check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+        check_register(ADDR_CONFIG, CONFIG_VALUE, 32'hFFFF_FFFF, "CONFIG after a write");
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS after a write");
+        ahb_write(12'h01C, 32'hFFFF_FFFF, SIZE_WORD);
+        ahb_write(12'h108, 32'h0, SIZE_WORD);
+        ahb_write(12'h808, 32'h0, SIZE_WORD);
+        check_register(12'h01C, 32'h0, 32'hFFFF_FFFF, "reserved 0x01C");
+        check_register(12'h020, 32'h0, 32'hFFFF_FFFF, "reserved 0x020");
+        check_register(12'h108, 32'h0, 32'hFFFF_FFFF, "reserved 0x108");
+        check_register(12'hFFC, 32'h0, 32'hFFFF_FFFF, "reserved 0xFFC");
+        check_register(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after writes to reserved addresses");
+
+        // back-to-back transfers with no idle cycle between them
+        queue_transfer(0, ADDR_CTRL, 1'b1, SIZE_WORD, 32'h0);
+        queue_transfer(1, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+        queue_transfer(2, ADDR_ID, 1'b0, SIZE_WORD, '0);
+        queue_transfer(3, ADDR_CTRL, 1'b1, SIZE_WORD, 32'h1);
+        queue_transfer(4, ADDR_STATUS, 1'b0, SIZE_WORD, '0);
+        queue_transfer(5, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+        queue_transfer(6, ADDR_CONFIG, 1'b0, SIZE_WORD, '0);
+        queue_transfer(7, ADDR_ERROR_COUNT, 1'b0, SIZE_WORD, '0);
+        queue_transfer(8, ADDR_ID, 1'b0, SIZE_WORD, '0);
+        ahb_run(9, 1'b0);
+        if (xfer_rdata[1] !== 32'h0 || xfer_rdata[2] !== ID_VALUE || xfer_rdata[4][1:0] !== 2'b01 || xfer_rdata[5] !== 32'h1
+            || xfer_rdata[6] !== CONFIG_VALUE || xfer_rdata[7] !== 32'h0 || xfer_rdata[8] !== ID_VALUE) begin
+            report_error($sformatf("back-to-back reads gave CTRL %h, ID %h, STATUS %h, CTRL %h, CONFIG %h, ERROR_COUNT %h, ID %h",
+                xfer_rdata[1], xfer_rdata[2], xfer_rdata[4], xfer_rdata[5], xfer_rdata[6], xfer_rdata[7], xfer_rdata[8]));
+        end
+        if (xfer_waits[0] + xfer_waits[1] + xfer_waits[3] + xfer_waits[4] + xfer_waits[5] != 0) begin
+            report_error("CTRL or STATUS took wait states in back-to-back transfers");
+        end
+
+        // traffic, with counter reads and a stop at a tile boundary
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+        stage = "waiting for tile 1 on the input";
+        while (beats_taken < 1024 + 300) begin
+            @(posedge clk);
+        end
+        ahb_write(ADDR_CTRL, 32'h0, SIZE_WORD);
+        stage = "waiting for output";
+        while (chunks_seen < 3) begin
+            @(posedge clk);
+        end
+        check_counter_in_flight(ADDR_TILE_COUNT);
+        check_counter_in_flight(ADDR_BIN_COUNT);
+        stage = "waiting for tile 1 on the output";
+        while (tiles_out < 2) begin
+            @(posedge clk);
+        end
+        if (beats_taken != 2048) begin
+            report_error($sformatf("input stopped after %0d beats with ENABLE at 0, expected 2048", beats_taken));
+        end
+        stage = "input stopped by ENABLE";
+        repeat (500) begin
+            @(posedge clk);
+            note_progress();
+        end
+        if (beats_taken != 2048) begin
+            report_error($sformatf("input went on to %0d beats with ENABLE at 0", beats_taken));
+        end
+        check_register(ADDR_TILE_COUNT, 32'd2, 32'hFFFF_FFFF, "TILE_COUNT with the input stopped");
+        check_register(ADDR_BIN_COUNT, 32'(bins_of_tiles(0, 1)), 32'hFFFF_FFFF, "BIN_COUNT with the input stopped");
+        ahb_write(ADDR_CTRL, 32'h1, SIZE_WORD);
+        stage = "waiting for the input to resume";
+        while (beats_taken < 2048 + 600) begin
+            @(posedge clk);
+        end
+        while (chunks_seen < tile_chunks[0] + tile_chunks[1] + 2) begin
+            @(posedge clk);
+        end
+        check_counter_in_flight(ADDR_BIN_COUNT);
+        check_counter_in_flight(ADDR_TILE_COUNT);
+        wait_output_done();
+        closing_counts(0, case_errors);
+    endtask
+
+    task automatic run_bist(input bit with_fault);
+        logic [12:0] status;
+        logic [11:0] expected_fails;
+        string fault;
+        int slot;
+        int bank;
+        int start_cycle;
+        int done_cycle;
+        expected_fails = '0;
+        if (with_fault) begin
+            fault = "";
+            void'($value$plusargs("sram_fault=%s", fault));
+            slot = -1;
+            bank = -1;
+            if ($sscanf(fault, "u_mem_s%db%d", slot, bank) != 2 || slot < 0 || slot > 1 || bank < 0 || bank > 3) begin
+                stop_on_error($sformatf("+sram_fault=%s names no tile-buffer macro", fault));
+            end
+            expected_fails[4 * slot + bank] = 1'b1;
+        end
+
+        stage = "test access before BIST";
+        tap_reset_by_tms();
+        check_idcode("after reset");
+
+        // BIST holds the datapath in reset, so the ports go quiet once the request has crossed.
+        stage = "BIST";
+        tap_load_ir(IR_MBIST_RUN);
+        start_cycle = cycle;
+        repeat (20) @(posedge clk);
+        bist_quiet = 1'b1;
+
+        // March C- makes ten operations on each of 256 words, once for each background, so done
+        // can't rise in fewer than MARCH_CYCLES clk cycles.
+        fork
+            poll_bist_done(start_cycle, done_cycle);
+            begin
+                repeat (200) @(posedge hclk);
+                check_register(ADDR_STATUS, 32'h3, 32'h3, "STATUS while BIST runs");
+            end
+        join
+        if (done_cycle >= 0 && done_cycle - start_cycle < MARCH_CYCLES) begin
+            report_error($sformatf("BIST done after %0d clk cycles, a full March C- takes at least %0d",
+                done_cycle - start_cycle, MARCH_CYCLES));
+        end
+        bist_quiet = 1'b0;
+        tap_load_ir(IR_MBIST_STATUS);
+        read_bist_status(status);
+        if (status[0] !== 1'b1) begin
+            report_error($sformatf("MBIST_STATUS reads done low at the end of the run: status %b", status));
+        end
+        if (status[12:1] !== expected_fails) begin
+            report_error($sformatf("BIST fail bits %b, expected %b", status[12:1], expected_fails));
+        end
+        $display("MBIST_STATUS %b", status);
+
+        // results stay readable
+        tap_load_ir(IR_IDCODE);
+        check_idcode("after BIST");
+        tap_load_ir(IR_MBIST_STATUS);
+        read_bist_status(status);
+        if (status !== {expected_fails, 1'b1}) begin
+            report_error($sformatf("second read of MBIST_STATUS gives %b", status));
+        end
+        tap_load_ir(IR_IDCODE);
+        repeat (40) @(posedge hclk);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS after BIST");
+
+        if (!with_fault) begin
+            run_stream();
+            closing_counts(0, case_errors);
+        end
+    endtask
+
+    // bench state at time 0
+    function automatic void clear_bench_state();
+        rst_n = 1'b0;
+        s_axis_pix_tdata = '0;
+        s_axis_pix_tvalid = 1'b0;
+        s_axis_pix_tlast = 1'b0;
+        s_axis_pix_tuser = 1'b0;
+        m_axis_enc_tready = 1'b1;
+        ahb_hresetn = 1'b0;
+        ahb_hsel = 1'b0;
+        ahb_haddr = '0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = SIZE_WORD;
+        ahb_hwdata = '0;
+        tms = 1'b1;
+        tdi = 1'b0;
+        trst_n = 1'b0;
+        scan_en = 1'b0;
+        scan_mode = 1'b0;
+        scan_in = '0;
+        test_name = "";
+        case_name = "";
+        errors = 0;
+        finished = 1'b0;
+        cycle = 0;
+        progress_cycle = 0;
+        stage = "start";
+        tck_run = 1'b1;
+        tck_cycles = 0;
+        n_beats = 0;
+        n_tiles = 0;
+        n_chunks = 0;
+        case_errors = 0;
+        input_gaps = 1'b0;
+        beats_taken = 0;
+        tiles_taken = 0;
+        input_busy = 1'b0;
+        output_stalls = 1'b0;
+        judging = 1'b0;
+        bist_quiet = 1'b0;
+        rst_low_edges = 0;
+        out_tile = 0;
+        out_tile_end = 0;
+        out_beat = 0;
+        chunks_seen = 0;
+        out_beats_seen = 0;
+        tiles_out = 0;
+        chunk_beats = '0;
+        stalled_before = 1'b0;
+        stalled_data = '0;
+        stalled_last = 1'b0;
+        release_cycle = 0;
+        last_tlast_cycle = 0;
+        ahb_busy = 1'b0;
+        ahb_judging = 1'b0;
+        first_address_waits = 0;
+        random_state[INPUT_STREAM] = 32'h1234_5679;
+        random_state[OUTPUT_STREAM] = 32'h8765_4323;
+        random_state[BUS_STREAM] = 32'h0F1E_2D3B;
+        for (int i = 0; i < MAX_TILES; i++) begin
+            tile_done_cycle[i] = 0;
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+            lane_seen[lane] = 0;
+        end
+    endfunction
+
+    // main
+    initial begin
+        int seed;
+        clear_bench_state();
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "";
+        end
+        seed = 1;
+        void'($value$plusargs("seed=%d", seed));
+        case (test_name)
+            "workload": load_case("workload");
+            "ctxdist": load_case("ctxdist");
+            "edges": load_case("edges");
+            "malformed": load_case("malformed");
+            "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist": load_case("short");
+            "bist_fault": case_name = "none";
+            default: stop_on_error($sformatf("unknown test '%s'", test_name));
+        endcase
+        if (test_name == "stalls") begin
+            random_state[INPUT_STREAM] = 32'h9E37_79B9 ^ seed;
+            random_state[OUTPUT_STREAM] = 32'h7F4A_7C15 ^ (seed << 8);
+            input_gaps = 1'b1;
+            output_stalls = 1'b1;
+        end
+        if (!finished) begin
+            $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+            start_up();
+        end
+        case (finished ? "" : test_name)
+            "workload": run_workload();
+            "ctxdist", "edges": begin
+                run_stream();
+                closing_counts(0, case_errors);
+            end
+            "malformed": run_malformed();
+            "stalls": begin
+                run_stream();
+                closing_counts(0, case_errors);
+            end
+            "reset_core": run_reset_core();
+            "reset_ahb": run_reset_ahb();
+            "reset_tap": run_reset_tap();
+            "ahb_regs": run_ahb_regs();
+            "bist": run_bist(1'b0);
+            "bist_fault": run_bist(1'b1);
+            default: ;
+        endcase
+
+        if (!finished) begin
+            $display("FIGURE cycles %0d", run_cycles());
+            $display("case %s: %0d chunks and %0d tiles seen on the output, %0d beats taken", case_name, chunks_seen, tiles_out, beats_taken);
+            finished = 1'b1;
+            if (errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+            end
+            $finish;
+        end
+    end
+
+endmodule
