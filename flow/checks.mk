@@ -1,0 +1,138 @@
+# Scan stitching and the checks of the layout, after tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: stitch check_scan check_scan_faults scan_shift scan_shift_faults \
+    reset_xcheck reset_xcheck_faults report_slvt report_hold_area \
+    report_utilization report_clock report_faults checks checks_faults
+
+# scan chains, stitched after global placement
+SCAN_CHAINS := $(BUILD)/scan_chains.txt
+
+$(eval $(call layout_stage,3_1_stitch,scan_stitch,$(BUILD)/3_1_global.odb $(FLOORPLAN_SETTINGS) flow/scan_common.tcl))
+
+$(SCAN_CHAINS): $(BUILD)/3_1_stitch.odb
+
+stitch: $(BUILD)/3_1_stitch.odb
+
+# Each layout fault spoils a copy of a database, and of the chain file
+# where there is one, and the check that its "check:" line names must then
+# fail with the message on its "expect:" line. $(1) is the list of faults,
+# $(2) the database that they spoil.
+define run_layout_faults
+	@mkdir -p $(CHECKS_DIR)/faults
+	@for fault in $(1); do \
+	    name=$$(basename $$fault .tcl); \
+	    out=$(CHECKS_DIR)/faults/$$name; \
+	    check=$$(sed -n 's/^# check: //p' $$fault); \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    $(call layout_check,$$fault,$$out.make.log,FAULT_DB_IN=$(2) FAULT_CHAINS_IN=$(SCAN_CHAINS) \
+	        FAULT_DB_OUT=$$out.odb FAULT_CHAINS_OUT=$$out.chains.txt) \
+	        || { echo "$$name: the fault could not be made, see $$out.make.log"; exit 1; }; \
+	    if $(call layout_check,$$check,$$out.log,CHECK_DB=$$out.odb CHECK_CHAINS=$$out.chains.txt); then \
+	        echo "$$name: $$check passed on a spoiled design"; exit 1; \
+	    fi; \
+	    grep -q "$$expect" $$out.log || { echo "$$name: failed without '$$expect', see $$out.log"; exit 1; }; \
+	    echo "$$name: fails as it should: $$(grep -m1 "$$expect" $$out.log)"; \
+	    rm -f $$out.odb; \
+	done
+endef
+
+# scan chains against the targets and the chain file
+CHECK_SCAN_DB ?= $(BUILD)/3_1_stitch.odb
+SCAN_FAULTS := $(sort $(wildcard tests/faults/scan_*.tcl))
+
+check_scan: $(CHECK_SCAN_DB) $(SCAN_CHAINS)
+	$(call run_layout,flow/check_scan.tcl,check_scan,CHECK_DB=$(CHECK_SCAN_DB) CHECK_CHAINS=$(SCAN_CHAINS))
+	@grep -E "^(ok|FAIL|check_scan)" $(BUILD)/logs/check_scan.log
+
+check_scan_faults: $(CHECK_SCAN_DB) $(SCAN_CHAINS) flow/check_scan.tcl $(SCAN_FAULTS)
+	$(call run_layout_faults,$(SCAN_FAULTS),$(CHECK_SCAN_DB))
+
+# Gate-level simulations of the stitched netlist, later of the final one
+SIM_DB ?= $(BUILD)/3_1_stitch.odb
+SIM_NETLIST := $(CHECKS_DIR)/$(basename $(notdir $(SIM_DB))).v
+CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/models/cells_$(vt).v)
+MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
+NETLIST_FAULT := tests/faults/netlist_fault.py
+
+$(SIM_NETLIST): $(SIM_DB) flow/scan_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)
+	$(call run_layout,flow/scan_netlist.tcl,scan_netlist,NETLIST_DB=$(SIM_DB) NETLIST_OUT=$@)
+
+# The kit models only the regular threshold, so the low and super-low
+# threshold cells are the same models under their own names.
+$(CHECKS_DIR)/models/cells_%.v: $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+	@mkdir -p $(dir $@)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# $(1) is the netlist, $(2) the testbench; the list goes to stdout.
+file_list = printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1) $(2)
+
+scan_shift: $(SIM_NETLIST) $(CELL_MODELS) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv
+	@$(call file_list,$(SIM_NETLIST),tests/scan/scan_shift_tb.sv) > $(CHECKS_DIR)/scan_shift.f
+	@$(call simulate,$(CHECKS_DIR)/scan_shift.f,scan_shift_tb,+chains=$(SCAN_CHAINS),$(CHECKS_DIR)/scan_shift.log) \
+	    || { tail -20 $(CHECKS_DIR)/scan_shift.log; exit 1; }
+	@tail -1 $(CHECKS_DIR)/scan_shift.log
+
+reset_xcheck: $(SIM_NETLIST) $(CELL_MODELS) tests/scan/reset_xcheck_tb.sv
+	@$(call file_list,$(SIM_NETLIST),tests/scan/reset_xcheck_tb.sv) > $(CHECKS_DIR)/reset_xcheck.f
+	@$(call simulate,$(CHECKS_DIR)/reset_xcheck.f,reset_xcheck_tb,,$(CHECKS_DIR)/reset_xcheck.log) \
+	    || { tail -20 $(CHECKS_DIR)/reset_xcheck.log; exit 1; }
+	@tail -2 $(CHECKS_DIR)/reset_xcheck.log
+
+# Each netlist fault with its testbench and the message that the run must
+# fail with: fault:testbench:message, with + for a space in the message.
+NETLIST_FAULTS_SHIFT := shift_skip:scan_shift_tb:chain+6:+bit shift_open:scan_shift_tb:came+out+as+x
+NETLIST_FAULTS_RESET := ready_open:reset_xcheck_tb:s_axis_pix_tready+is idcode_lost:reset_xcheck_tb:not+IDCODE
+
+define run_netlist_faults
+	@mkdir -p $(CHECKS_DIR)/faults
+	@for entry in $(1); do \
+	    fault=$${entry%%:*}; rest=$${entry#*:}; bench=$${rest%%:*}; expect=$$(echo $${rest#*:} | tr + ' '); \
+	    out=$(CHECKS_DIR)/faults/$$fault; \
+	    python3 $(NETLIST_FAULT) $$fault $(SIM_NETLIST) $(SCAN_CHAINS) $$out.v || exit 1; \
+	    $(call file_list,$$out.v,tests/scan/$$bench.sv) > $$out.f; \
+	    if $(call simulate,$$out.f,$$bench,+chains=$(SCAN_CHAINS),$$out.log); then \
+	        echo "$$fault: $$bench passed on a spoiled netlist"; exit 1; \
+	    fi; \
+	    grep -q "$$expect" $$out.log || { echo "$$fault: failed without '$$expect', see $$out.log"; exit 1; }; \
+	    echo "$$fault: fails as it should: $$(grep -m1 "$$expect" $$out.log | sed 's/^ *//')"; \
+	    rm -f $$out.v; \
+	done
+endef
+
+scan_shift_faults: $(SIM_NETLIST) $(CELL_MODELS) $(SCAN_CHAINS) $(NETLIST_FAULT) tests/scan/scan_shift_tb.sv
+	$(call run_netlist_faults,$(NETLIST_FAULTS_SHIFT))
+
+reset_xcheck_faults: $(SIM_NETLIST) $(CELL_MODELS) $(SCAN_CHAINS) $(NETLIST_FAULT) tests/scan/reset_xcheck_tb.sv
+	$(call run_netlist_faults,$(NETLIST_FAULTS_RESET))
+
+# Figures of the latest database, each on a line "FIGURE name value". The
+# clock figures fail with nothing to judge until the tree is built. A hold
+# step that lists the cells it adds passes the list as HOLD_LIST.
+REPORT_DB ?= $(BUILD)/3_2_detail.odb
+HOLD_LIST ?=
+CLOCK_SPEF ?=
+REPORTS := slvt hold_area utilization clock
+REPORT_FAULTS := $(sort $(wildcard tests/faults/report_*.tcl))
+
+$(foreach report,$(REPORTS),report_$(report)): report_%: $(REPORT_DB) flow/check_%.tcl
+	$(call run_layout,flow/check_$*.tcl,report_$*,CHECK_DB=$(REPORT_DB) CLOCK_SPEF=$(CLOCK_SPEF) HOLD_LIST=$(HOLD_LIST))
+	@grep "^FIGURE" $(BUILD)/logs/report_$*.log
+
+# Each report is also run on a database that is not there.
+report_faults: $(REPORT_DB) $(REPORT_FAULTS) $(foreach report,$(REPORTS),flow/check_$(report).tcl)
+	$(call run_layout_faults,$(REPORT_FAULTS),$(REPORT_DB))
+	@for report in $(REPORTS); do \
+	    out=$(CHECKS_DIR)/faults/report_$${report}_missing.log; \
+	    if $(call layout_check,flow/check_$$report.tcl,$$out,CHECK_DB=$(CHECKS_DIR)/no_such.odb); then \
+	        echo "check_$$report passed without its database"; exit 1; \
+	    fi; \
+	    grep -q "cannot read" $$out || { echo "check_$$report failed without 'cannot read', see $$out"; exit 1; }; \
+	    echo "report_$${report}_missing: fails as it should: $$(grep -m1 "cannot read" $$out)"; \
+	done
+
+checks: check_scan scan_shift reset_xcheck $(foreach report,$(REPORTS),report_$(report))
+
+checks_faults: check_scan_faults scan_shift_faults reset_xcheck_faults report_faults

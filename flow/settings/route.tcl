@@ -1,0 +1,50 @@
+# Routing settings
+
+# Clock nets above the leaves route on M5 to M7, whose wires have a third to
+# a half of the resistance of M2 and M3, as the tree was priced. Leaf nets
+# reach their registers on every signal layer.
+set clock_trunk_layers M5-M7
+
+# Share of each layer's tracks that global routing keeps back for pin
+# access and for the detailed router's detours.
+set layer_adjustments {
+    M2 0.30
+    M3 0.25
+    M4 0.25
+    M5 0.25
+    M6 0.25
+    M7 0.25
+}
+
+# An M5 strap closer than the reach to a macro's pin column gets a blockage
+# over the gap. The blockage starts where the macro's M4 supply stripes end,
+# that much inside the pins, and stops a spacing short of the strap, which
+# the router's checker would otherwise count as a short. All in um.
+set pin_strap_reach 0.3
+set pin_stripe_gap 0.024
+set strap_clearance 0.024
+
+# Repair on global routes: the same margins as after the tree, since the
+# routes are near what detailed routing will make.
+set route_setup_margin 10
+set route_hold_margin 15
+
+# extraction rules of the kit, one set for every corner
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Fill: decap and filler cells in each threshold flavour, since the filler
+# placer matches a gap's implant to its neighbours. Filler cells alone took
+# 455,000 instances against 89,000 with the decaps. Decap cells carry M1
+# shapes of their own, so the finish stage checks the routing again after
+# the fill.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# ECO on the routed design, on extracted wires: small margins, since the
+# ECO's own routes change little of what was extracted.
+set eco_setup_margin 5
+set eco_hold_margin 5
