@@ -1,0 +1,45 @@
+# Equivalence check invocations: gatesyn writes the reference from the RTL,
+# eqcheck proves the netlist against it.
+
+# Reference: $(1) is the file, $(2) the log. The scan outputs go, since the
+# netlist is written without them.
+define write_reference
+	$(PIN) gatesyn ref --top $(DESIGN) $(foreach lib,$(STD_LIBS_SLOW) $(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --threads $(THREADS) --findings $(1).findings -o $(1) $(RTL_FILES) \
+	    > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# Job file for a netlist in/$(1), with the reference, the synthesis stages
+# and copies of the macro views beside it in in/. Paths are relative to the
+# run folder. With three clocks the control rule has to be off, so glitches
+# on clocks and resets and the clock crossings are not judged here. Under
+# mode replace the registers are matched by behaviour, not one to one, and
+# the macros are compared at their pins.
+define equiv_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/$(1)', 'in/ref.v.boxes']
+verilog_design1_top: $(DESIGN)
+verilog_design2_top: $(DESIGN)
+liberty_files: [$(call join_list,$(foreach lib,$(STD_LIBS_SLOW) $(addprefix in/,$(notdir $(MACRO_LIBS))),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(call join_list,$(EQUIV_CLOCKS))]
+control_rule: off
+constants: {$(call join_list,$(foreach port,$(EQUIV_HELD),$(port):~0))}
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_BUDGET)
+report_json: $(basename $(1)).report.json
+log_file: $(basename $(1)).eqcheck.log
+endef
+
+# words joined by a comma and a space; a ~ in a word stands for a space
+comma := ,
+space := $(subst ,, )
+join_list = $(subst ~, ,$(subst $(space),$(comma)$(space),$(strip $(1))))
+
+# Proof in the run folder $(1) with the job $(2); the output goes to $(3)
+# and the exit code is kept.
+run_equiv = cd $(1) && $(PIN) eqcheck --config $(2) > $(3) 2>&1
