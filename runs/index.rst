@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow from a committed state. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 3% setup uncertainty; before
+the clock tree it uses ideal clocks and estimated wires. Area is standard-cell
+area without the 6,741.5 um2 of macros. A record of each run that decided
+something is linked from its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - cell area um2
+     - WNS ps (func / bist)
+     - TNS ps
+     - hold WNS ps
+     - overflow
+     - DRC
+   * - :doc:`r01_first_placement`
+     - be4c9a7
+     - detailed placement
+     - 66,237
+     - 10,494
+     - +71.4 / +59.2
+     - 0
+     - +46 (ideal clocks)
+     - not routed
+     - not routed
+   * - :doc:`r02_front_end_rate`
+     - 002ddfa
+     - detailed placement
+     - 73,192
+     - 11,995
+     - +38.9 / not run
+     - 0
+     - +20.7 (ideal clocks)
+     - not routed
+     - not routed
+   * - :doc:`r03_first_route`
+     - 002ddfa
+     - GDS, sign-off
+     - 78,931
+     - 12,545
+     - +64.7 / +89.6 (extracted)
+     - 0
+     - +14.0 (FF, extracted)
+     - 163 tracks after repair
+     - 0 (router)
