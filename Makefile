@@ -161,9 +161,14 @@ FINAL_CHECKS := CHECK_SCAN_DB=$(BUILD)/final.odb SIM_DB=$(BUILD)/final.odb \
 final_checks: $(BUILD)/final.odb
 	$(MAKE) checks $(FINAL_CHECKS)
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/musanze_enc.toml --out build/signoff/musanze_enc || status=1; \
+	signoff run signoff/musanze_enc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    --out build/signoff/musanze_enc || status=1; \
 	$(MAKE) final_checks || status=1; \
 	exit $$status
 

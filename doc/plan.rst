@@ -428,6 +428,14 @@ mode      clocks                   held by case analysis                timed
 The BIST select is the output of a flip-flop in ``mbist_ctrl``
 (``u_mbist/bist_sel_q``); the constraints name its pin.
 
+Each clock has its own tree, and the macros' clock pins hang on the ``clk``
+register tree rather than on a tree of their own, so that a macro is clocked
+with the flip-flops around it. The ``clk`` tree must reach every flip-flop and
+macro clock pin within 350 ps at SS, with at most 40 ps between the earliest
+and the latest, measured on the extracted parasitics without derates. The
+DLLx1 lockup latches are not counted in that skew. They open on the falling
+edge, sit only in shift paths, and are timed by the shift mode.
+
 Test
 ----
 

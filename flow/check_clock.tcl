@@ -63,9 +63,22 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
+# The scan lockup latches are left out of the skew: they open on the
+# falling edge and sit in shift paths only, which the shift mode times.
+# Their arrivals are printed apart.
 set arrivals {}
+set latch_arrivals {}
 foreach pin [all_registers -clock clk -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(DLL|DHL)} $cell]} {
+        lappend latch_arrivals [get_property $pin arrival_max_rise]
+    } else {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+if {[llength $latch_arrivals]} {
+    puts [format "check_clock: %d lockup latches, clock at %.1f to %.1f ps" [llength $latch_arrivals] \
+        [tcl::mathfunc::min {*}$latch_arrivals] [tcl::mathfunc::max {*}$latch_arrivals]]
 }
 if {![llength $arrivals]} {
     fail "no register clock pins on clk"
