@@ -120,3 +120,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the core reset pin reaches only the two-stage reset synchronizer while scan_mode is 0; its scan-mode bypass is the instantiated AO22 in reset_sync"
+
+# Outline at RTL freeze: the die's bounding box of 204.66 um by 204.66 um
+# that 53% starting utilization of the L core gave (the L itself is
+# 36,257 um2). A later layout may not grow it.
+[[goal]]
+figure = "die_area_um2"
+max = 41886
