@@ -53,7 +53,7 @@ LAYOUT_ENV := DESIGN=$(DESIGN) BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place timing check_floorplan views bumps clean FORCE
+.PHONY: all synth floorplan place timing check_floorplan views bumps bumps_check clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing check_floorplan
@@ -137,6 +137,13 @@ bumps: $(BUILD)/2_5_grid.odb flow/bumps.tcl
 	$(call run_layout,flow/bumps.tcl,bumps,BUMPS_TOML=$(BUMPS_TOML))
 	@grep "^bumps:" $(BUILD)/logs/bumps.log
 
+# The committed feed points must be those of the current grid.
+bumps_check: $(BUILD)/2_5_grid.odb flow/bumps.tcl
+	$(call run_layout,flow/bumps.tcl,bumps_check,BUMPS_TOML=$(BUILD)/bumps.toml)
+	@cmp -s $(BUILD)/bumps.toml $(BUMPS_TOML) \
+	    || { echo "bumps_check: $(BUMPS_TOML) does not match the grid of this outline; run make bumps and commit it"; exit 1; }
+	@echo "bumps_check: $(BUMPS_TOML) matches the grid"
+
 clean:
 	rm -rf $(BUILD)
 
@@ -165,7 +172,7 @@ final_checks: $(BUILD)/final.odb
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds bumps_check
 	status=0; \
 	signoff run signoff/musanze_enc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    --out build/signoff/musanze_enc || status=1; \

@@ -1,8 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. Each finding below came with a
+The review of the plan raised DR1 to DR11 before design work, each with a
 failing case, and the plan was fixed before the RTL was written. A second
 reading of the plan later added DR12 to DR14. The last column says where the
 covering test or run stands, as of the routed design of commit 002ddfa.

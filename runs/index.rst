@@ -21,7 +21,7 @@ something is linked from its row.
      - overflow
      - DRC
    * - :doc:`r01_first_placement`
-     - be4c9a7
+     - before the first
      - detailed placement
      - 66,237
      - 10,494
@@ -31,7 +31,7 @@ something is linked from its row.
      - not routed
      - not routed
    * - :doc:`r02_front_end_rate`
-     - 002ddfa
+     - before the first
      - detailed placement
      - 73,192
      - 11,995
@@ -41,7 +41,7 @@ something is linked from its row.
      - not routed
      - not routed
    * - :doc:`r03_first_route`
-     - 002ddfa
+     - before the first
      - GDS, sign-off
      - 78,931
      - 12,545

@@ -1,7 +1,7 @@
 r01: first placement of the whole design
 ========================================
 
-The whole RTL (commit be4c9a7) was synthesized and placed on the L floorplan
+The whole RTL (a working tree before this repository's first commit) was synthesized and placed on the L floorplan
 for the first time, with scan flip-flops swapped in but chains not yet
 stitched, and timed at the slow corner with ideal clocks.
 

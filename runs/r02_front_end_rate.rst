@@ -23,7 +23,7 @@ ahead stalled on the lane behind. The old cache let a lane get only 10 to 24
 pixels ahead in steps 2 to 4, because it refilled the same rows for steps 0
 and 1, 2 and 3, and counted its window in whole rows.
 
-The fix (commit 002ddfa) keeps only the half rows that steps 0 to 4 read,
+The fix (in the RTL of this repository's first commit) keeps only the half rows that steps 0 to 4 read,
 grows the ring from 8 rows to 20 units of 16 pixels, checks a fill against the
 lowest word that each lane still reads, deepens each lane's staging queue to
 four pixels and gathers a pixel's neighbours in four cycles instead of five.

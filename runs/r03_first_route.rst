@@ -1,7 +1,7 @@
 r03: first routed design and sign-off
 =====================================
 
-The RTL of 002ddfa ran through the whole flow (``make gds``, 10.5 minutes on
+The RTL of a working tree before this repository's first commit, which already held the row-cache fix of r02, ran through the whole flow (``make gds``, 10.5 minutes on
 8 threads), then its ECO stage and the project's checks on the final database,
 and then ``signoff`` over every check.
 
@@ -46,7 +46,7 @@ failed these, each now listed in ``signoff/pending``:
 * crossings: no ``[[crossing]]`` entries, and in func mode the raw ``rst_n``
   reached 4,345 core flip-flops. Synthesis had merged the reset bypass mux
   into a gate whose other terms still took the pin with ``scan_mode`` held at
-  0. Commit 740bb6e makes the bypass one instantiated AO22 gated by
+  0. The first commit makes the bypass one instantiated AO22 gated by
   ``scan_mode``, and the configuration lists every crossing.
 * electrical: 52 clock-gate test-enable pins in the row cache see 0.363 ns of
   slew on ``scan_en`` against 0.32 ns, and the 16 ``scan_out`` ports are
