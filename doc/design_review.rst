@@ -148,8 +148,12 @@ covering test or run stands, as of the routed design of commit 002ddfa.
      - Each capture cycle pulses only ``clk`` or only ``hclk``, never both.
        The rule stands in the test section of the specification and in the
        integration notes for the test floor.
-     - No test: the pattern rule is for the test floor. The shift simulation
-       after layout covers shift only.
+     - ``flow/check_capture.tcl`` times the crossings as one capture with
+       both clocks from the tester clock. On the routed layout at SS the
+       worst hold slack is +172.4 ps from ``hclk`` to ``clk`` and +320.0 ps
+       back, since the flow already repairs hold on these paths in shift
+       mode, where both clocks come from one tester clock. The rule stays
+       for margin. The fast corner is not run by the check.
    * - DR14
      - Six lanes, which the plan allowed, cannot reach 0.95 bins per lane and
        cycle: steps 0 to 4 need about 1,600 bank-0 cycles where six lanes

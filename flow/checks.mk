@@ -3,8 +3,9 @@
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: stitch check_scan check_scan_faults scan_shift scan_shift_faults \
-    reset_xcheck reset_xcheck_faults report_slvt report_hold_area \
-    report_utilization report_clock report_faults checks checks_faults
+    reset_xcheck reset_xcheck_faults bist_tap bist_tap_faults report_slvt \
+    report_hold_area report_utilization report_clock report_capture report_faults checks \
+    checks_faults
 
 # scan chains, stitched after global placement
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
@@ -108,13 +109,44 @@ scan_shift_faults: $(SIM_NETLIST) $(CELL_MODELS) $(SCAN_CHAINS) $(NETLIST_FAULT)
 reset_xcheck_faults: $(SIM_NETLIST) $(CELL_MODELS) $(SCAN_CHAINS) $(NETLIST_FAULT) tests/scan/reset_xcheck_tb.sv
 	$(call run_netlist_faults,$(NETLIST_FAULTS_RESET))
 
+# BIST started and read through the TAP, once on clean macros and once for
+# each macro here with bit 0 of its word 5 stuck at 1. An entry is the text
+# that picks the macro's instance and the fail bit that must be set alone.
+BIST_PLANTED := u_mem_s1b2:6 g_lane[2]:10
+
+bist_tap: $(SIM_NETLIST) $(CELL_MODELS) tests/scan/bist_tap_tb.sv
+	@$(call file_list,$(SIM_NETLIST),tests/scan/bist_tap_tb.sv) > $(CHECKS_DIR)/bist_tap.f
+	@$(call simulate,$(CHECKS_DIR)/bist_tap.f,bist_tap_tb,,$(CHECKS_DIR)/bist_tap.log) \
+	    || { tail -20 $(CHECKS_DIR)/bist_tap.log; exit 1; }
+	@tail -1 $(CHECKS_DIR)/bist_tap.log
+	@for entry in $(BIST_PLANTED); do \
+	    macro=$${entry%%:*}; bit=$${entry#*:}; \
+	    out=$(CHECKS_DIR)/bist_tap_$$(echo $$macro | tr -d '[]').log; \
+	    $(call simulate,$(CHECKS_DIR)/bist_tap.f,bist_tap_tb,"+sram_fault=$$macro" +expect_fail=$$bit,$$out) \
+	        || { tail -20 $$out; exit 1; }; \
+	    tail -1 $$out; \
+	done
+
+# The clean run's expectation with a stuck bit in one macro must fail.
+BIST_SPOILED := u_mem_s0b1
+
+bist_tap_faults: $(SIM_NETLIST) $(CELL_MODELS) tests/scan/bist_tap_tb.sv
+	@mkdir -p $(CHECKS_DIR)/faults
+	@out=$(CHECKS_DIR)/faults/bist_stuck; \
+	$(call file_list,$(SIM_NETLIST),tests/scan/bist_tap_tb.sv) > $$out.f; \
+	if $(call simulate,$$out.f,bist_tap_tb,+sram_fault=$(BIST_SPOILED),$$out.log); then \
+	    echo "bist_stuck: bist_tap_tb passed with a stuck bit in $(BIST_SPOILED)"; exit 1; \
+	fi; \
+	grep -q "fail bits" $$out.log || { echo "bist_stuck: failed without 'fail bits', see $$out.log"; exit 1; }; \
+	echo "bist_stuck: fails as it should: $$(grep -m1 "fail bits" $$out.log | sed 's/^ *//')"
+
 # Figures of the latest database, each on a line "FIGURE name value". The
 # clock figures fail with nothing to judge until the tree is built. A hold
 # step that lists the cells it adds passes the list as HOLD_LIST.
 REPORT_DB ?= $(BUILD)/3_2_detail.odb
 HOLD_LIST ?=
 CLOCK_SPEF ?=
-REPORTS := slvt hold_area utilization clock
+REPORTS := slvt hold_area utilization clock capture
 REPORT_FAULTS := $(sort $(wildcard tests/faults/report_*.tcl))
 
 $(foreach report,$(REPORTS),report_$(report)): report_%: $(REPORT_DB) flow/check_%.tcl
@@ -133,6 +165,6 @@ report_faults: $(REPORT_DB) $(REPORT_FAULTS) $(foreach report,$(REPORTS),flow/ch
 	    echo "report_$${report}_missing: fails as it should: $$(grep -m1 "cannot read" $$out)"; \
 	done
 
-checks: check_scan scan_shift reset_xcheck $(foreach report,$(REPORTS),report_$(report))
+checks: check_scan scan_shift reset_xcheck bist_tap $(foreach report,$(REPORTS),report_$(report))
 
-checks_faults: check_scan_faults scan_shift_faults reset_xcheck_faults report_faults
+checks_faults: check_scan_faults scan_shift_faults reset_xcheck_faults bist_tap_faults report_faults

@@ -1,0 +1,54 @@
+# Hold between clk and hclk if one capture cycle pulsed both
+source flow/common.tcl
+
+set checked_db $::env(CHECK_DB)
+if {![file readable $checked_db]} {
+    fail "cannot read $checked_db"
+}
+read_kit
+read_db $checked_db
+
+# Capture on the tester: scan_mode high, scan_en low, and clk and hclk as
+# two clocks with the same edges, so that the crossings between them are
+# timed as synchronous paths. No mode of the sign-off times them this way.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_groups -asynchronous -group {clk hclk} -group tck
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_wire_values
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    if {![file readable $::env(CLOCK_SPEF)]} {
+        fail "cannot read $::env(CLOCK_SPEF)"
+    }
+    read_spef $::env(CLOCK_SPEF)
+    set wires "extracted"
+} else {
+    estimate_parasitics -placement
+    set wires "estimated from the placement"
+}
+set_propagated_clock [all_clocks]
+
+# worst hold slack and failing endpoints in each direction
+foreach {from to} {hclk clk clk hclk} {
+    set worst ""
+    set failing 0
+    foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            incr failing
+        }
+    }
+    if {$worst eq ""} {
+        fail "no timed path from $from to $to"
+    }
+    puts [format "FIGURE capture_hold_%s_to_%s_ps %.1f" $from $to $worst]
+    puts [format "check_capture: %s to %s, worst hold slack %.1f ps, %d endpoints below 0, wires %s" \
+        $from $to $worst $failing $wires]
+}
+puts "check_capture: slow corner only; the test rule pulses one of the two clocks in each capture cycle whatever these slacks are"
