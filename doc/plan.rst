@@ -486,11 +486,12 @@ We keep the bounding box square, so that both arms of the L reach equally far
 and neither the path from the pixel pins on the west edge to the output pins
 in the south-east nor the lane buses across the inner corner are longer than
 the area asks. The box is widened only where the west arm could not hold the
-tile buffer's four columns and two channels. With the first placed netlist
-(about 9,950 um2 of cells after scan) this gives W = H = 196.56 um on the
-0.54 um outline grid, a notch of 65.88 by 78.84 um, and an L core of about
-31,760 um2 inside a 2.16 um margin. The floorplan script derives the figures
-from the synthesized area on every run, so they move with the netlist.
+tile buffer's four columns and two channels. The floorplan script derives the
+figures from the synthesized area on every run, so they move with the
+netlist. At RTL freeze (see below), 11,507 um2 of cells after scan and the
+macros give W = H = 204.66 um on the 0.54 um outline grid, a notch of 68.58
+by 82.08 um, and an L core of 34,507 um2 inside a 2.16 um margin, at 52.9%
+starting utilization.
 
 Data flows from the west edge through the tile buffer, south through the
 crossbar, and out at the south edge. The tile-buffer macros stand in the north
@@ -513,3 +514,19 @@ both run horizontally, so sparse M7 straps (0.544 um wide, a pair every
 21.6 um) join them. VDD bumps
 stand on a 50 um grid and VSS bumps on the same grid shifted by 25 um in x and
 y, each a 20 um square pad fed at the M9 straps under it.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 17da099: the units, the two-pixel queue and
+read credit, the row cache of 20 units and the instantiated reset bypass all
+pass the bench, and the whole flow reaches GDS with timing met in every mode.
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+The outline at freeze is the one above. The die is the L inside a bounding
+box of 204.66 by 204.66 um (41,886 um2, the die area that sign-off reads), of
+which the L itself covers 36,257 um2. The core is the L inside a 2.16 um
+margin, 34,507 um2, within a box of 200.34 by 200.34 um. The sign-off
+configuration holds the die area as a goal, so a later layout may not grow
+it.

@@ -1,9 +1,10 @@
 r03: first routed design and sign-off
 =====================================
 
-The RTL of a working tree before this repository's first commit, which already held the row-cache fix of r02, ran through the whole flow (``make gds``, 10.5 minutes on
-8 threads), then its ECO stage and the project's checks on the final database,
-and then ``signoff`` over every check.
+The RTL of a working tree before this repository's first commit, which already
+held the row-cache fix of r02, ran through the whole flow (``make gds``, 10.5
+minutes on 8 threads), then its ECO stage and the project's checks on the
+final database, and then ``signoff`` over every check.
 
 ================================= ============================================
 figure                            value
