@@ -50,3 +50,13 @@ something is linked from its row.
      - +14.0 (FF, extracted)
      - 163 tracks after repair
      - 0 (router)
+   * - :doc:`r05_row_cache_padding`
+     - bbc5987 with padding
+     - global route (trials)
+     - not counted
+     - not counted
+     - +35.2 / +35.6 (one site)
+     - 0
+     - +35.5 (before repair)
+     - 44 tracks (one site), 173 (two)
+     - not routed

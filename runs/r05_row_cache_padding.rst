@@ -1,0 +1,39 @@
+r05: row-cache padding against global-route overflow
+===================================================
+
+The layout of r04 reaches detailed routing with overflow left over the
+adjusted capacity of global routing: 321 tracks on 309 gcell edges after the
+first routes, and 241 tracks on 235 edges after repair. No edge is short of
+physical tracks, and detailed routing ends with 0 violations, but the flow
+should start detailed routing only with no overflow. The congestion report
+puts nearly every overflowing edge over the row cache in the walker, at x 50
+to 97 um and y 60 to 108 um in the west arm. The nets there are the root nets
+of the row cache's gated clocks (``clknet_0_u_walker__*``), which route on the
+clock trunk layers M5 to M7, and its read buses. Of those layers only M6 runs
+horizontally, and it also carries the power straps.
+
+We tried padding the 5,280 row-cache cells in global placement, so that the
+cache spreads over more tracks, judged at global route from the same RTL and
+scripts as r04 (4 threads, from global placement on).
+
+=================== ============== ============ ================ ============
+padding, sites      overflow,      after        tightest area    setup WNS
+a side              first routes   repair                        func, SS
+=================== ============== ============ ================ ============
+0 (r04)             321 on 309     241 on 235   114%             +33.0 ps
+1                   44 on 44       43 on 43     106%             +35.2 ps
+2                   173 on 167     170 on 164   110%             +23.3 ps
+=================== ============== ============ ================ ============
+
+Overflow is in tracks on gcell edges, setup WNS after the global routes and
+before repair. One site a side cut the overflow by seven eighths at no cost
+in timing. Two sites spread the cache so far that its gated-clock roots cross
+more of the west arm, and the overflow rose again, with 3% more wire (753,941
+against 730,407 um).
+
+Neither trial reached zero, and neither went on to detailed routing or
+sign-off, so the flow keeps no padding for now and the overflow stays listed
+open. The remaining edges in the one-site trial are again over the row cache
+and its gated-clock roots. The next attempt is one site of padding together
+with a horizontal layer below M6 for the small gated trees' roots, judged at
+global route, followed by a whole sign-off run.
