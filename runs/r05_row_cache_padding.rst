@@ -31,7 +31,11 @@ in timing. Two sites spread the cache so far that its gated-clock roots cross
 more of the west arm, and the overflow rose again, with 3% more wire (753,941
 against 730,407 um).
 
-Neither trial reached zero, and neither went on to detailed routing or
+A third trial kept the layout of r04 and gave global routing its 50 rounds
+by name, which turns off its early end. It stopped after the same six rounds
+with the same 321 tracks, so the rounds were not cut short by the early end.
+
+Neither padding trial reached zero, and neither went on to detailed routing or
 sign-off, so the flow keeps no padding for now and the overflow stays listed
 open. The remaining edges in the one-site trial are again over the row cache
 and its gated-clock roots. The next attempt is one site of padding together

@@ -6,6 +6,9 @@ source tests/faults/fault_common.tcl
 set count 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
     if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base] && [incr count] % 3 == 0} {
         set twin [$db findMaster ${base}SL]
         if {$twin ne "NULL"} {
