@@ -4,7 +4,8 @@ Design review
 The review of the plan raised DR1 to DR11 before design work, each with a
 failing case, and the plan was fixed before the RTL was written. A second
 reading of the plan later added DR12 to DR14. The last column says where the
-covering test or run stands, as of the routed design of commit 002ddfa.
+covering test or run stands, as of the routed design of commit bbc5987
+(run record r04).
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +76,8 @@ covering test or run stands, as of the routed design of commit 002ddfa.
      - medium
      - The context macro's read data passes only the half-word select and the
        forwarding mux before the P register.
-     - Routed timing at SS: func setup WNS +64.7 ps with extracted wires,
-       and sign-off's slack check passes (runs record r03).
+     - Routed timing at SS: sign-off's func setup slack is +57.5 ps, and
+       its slack check passes in every mode and corner (run record r04).
    * - DR7
      - Step 1 cannot be fed at one pixel a cycle, since each step-1 pixel sits
        alone in its bank-0 word.
@@ -104,8 +105,8 @@ covering test or run stands, as of the routed design of commit 002ddfa.
      - Estimates revised to about 56,000. The cell count is taken at every
        synthesis and compared with 50,000 placed instances, and the
        specification corrects the planned size if it stays off.
-     - Cell count at each synthesis, in the runs table: 68,050 synthesized
-       and 78,931 final with four lanes, so the specification corrects the
+     - Cell count at each synthesis, in the runs table: 68,070 synthesized
+       and 79,680 placed with four lanes, so the specification corrects the
        planned size.
    * - DR10
      - Sign-off adds the specified macro power to the power that the macro's
@@ -115,7 +116,7 @@ covering test or run stands, as of the routed design of commit 002ddfa.
      - Sign-off gets run-time copies of the two macro views with internal and
        leakage power removed and timing unchanged.
      - The power report's macro power equals 8 x 2.5 + 4 x 1.5 = 26 mW.
-       Sign-off's power check gives 26.1 mW on the workload.
+       Sign-off's power check gives 26.1 mW of 47.5 mW on the workload.
    * - DR11
      - With every chain inside one arm, chains stay within 2% only if an
        arm's share of flip-flops is close to a multiple of 1/16 (a 59.7% west

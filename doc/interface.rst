@@ -124,16 +124,16 @@ Test access port
 
 IEEE 1149.1 TAP with a 4-bit instruction register, captured as 0101.
 
-=========== ====== ============================================================
-instruction code   data register
-=========== ====== ============================================================
-IDCODE      0010   32 bits, 0x10E4_C001; the instruction after reset
-BYPASS      1111   1 bit; also every code not listed here
-MBIST_RUN   1000   1 bit, captured as done; BIST runs while this is the
-                   instruction
-MBIST_STATUS 1001  13 bits: bit 0 done, bits 1 to 12 the fail bits of macros 0
-                   to 11, captured in Capture-DR and shifted out from bit 0
-=========== ====== ============================================================
+============ ====== ============================================================
+instruction  code   data register
+============ ====== ============================================================
+IDCODE       0010   32 bits, 0x10E4_C001; the instruction after reset
+BYPASS       1111   1 bit; also every code not listed here
+MBIST_RUN    1000   1 bit, captured as done; BIST runs while this is the
+                    instruction
+MBIST_STATUS 1001   13 bits: bit 0 done, bits 1 to 12 the fail bits of macros 0
+                    to 11, captured in Capture-DR and shifted out from bit 0
+============ ====== ============================================================
 
 Macros 0 to 7 are the tile-buffer macros, slot times four plus bank, and
 macros 8 to 11 the context macros of lanes 0 to 3. A run starts when

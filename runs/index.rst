@@ -50,6 +50,16 @@ something is linked from its row.
      - +14.0 (FF, extracted)
      - 163 tracks after repair
      - 0 (router)
+   * - :doc:`r04_clean_signoff`
+     - bbc5987
+     - GDS, SIGNOFF PASS
+     - 79,680
+     - 12,609
+     - +57.5 / +96.5 (sign-off, SS)
+     - 0
+     - +13.4 (FF, sign-off)
+     - 241 tracks after repair
+     - 0 (router and sign-off)
    * - :doc:`r05_row_cache_padding`
      - bbc5987 with padding
      - global route (trials)

@@ -1,5 +1,5 @@
 r05: row-cache padding against global-route overflow
-===================================================
+====================================================
 
 The layout of r04 reaches detailed routing with overflow left over the
 adjusted capacity of global routing: 321 tracks on 309 gcell edges after the
