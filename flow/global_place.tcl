@@ -49,6 +49,13 @@ foreach lane {0 1 2 3} {
         $lane $x0 $y0 $x1 $y1 [llength [dict get $members $lane]]]
 }
 
+# The row cache is a dense field of registers, clock gates and read
+# multiplexers whose gated clocks and read buses crowd the horizontal layers
+# above it. Padding its cells spreads it over more routing tracks.
+set padded [get_cells {u_walker.u_cache.*}]
+set_placement_padding -instances $padded -left $cache_padding -right $cache_padding
+puts "global_place: [llength $padded] row-cache cells padded by $cache_padding sites a side"
+
 # first pass, lanes in their regions
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -1,9 +1,11 @@
 # Routing settings
 
-# Clock nets above the leaves route on M5 to M7, whose wires have a third to
+# Clock nets above the leaves route on M4 to M7, whose wires have a third to
 # a half of the resistance of M2 and M3, as the tree was priced. Leaf nets
-# reach their registers on every signal layer.
-set clock_trunk_layers M5-M7
+# reach their registers on every signal layer. M4 is in the range because
+# M6 is otherwise the only horizontal trunk layer and also carries the power
+# straps; the roots of the row cache's gated clocks overflowed it.
+set clock_trunk_layers M4-M7
 
 # Share of each layer's tracks that global routing keeps back for pin
 # access and for the detailed router's detours.
