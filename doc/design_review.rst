@@ -4,8 +4,8 @@ Design review
 The review of the plan raised DR1 to DR11 before design work, each with a
 failing case, and the plan was fixed before the RTL was written. A second
 reading of the plan later added DR12 to DR14. The last column says where the
-covering test or run stands, as of the routed design of commit bbc5987
-(run record r04).
+covering test or run stands, as of the routed design of commit 18c90f1
+(run record r06).
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,8 @@ covering test or run stands, as of the routed design of commit bbc5987
      - medium
      - The context macro's read data passes only the half-word select and the
        forwarding mux before the P register.
-     - Routed timing at SS: sign-off's func setup slack is +57.5 ps, and
-       its slack check passes in every mode and corner (run record r04).
+     - Routed timing at SS: sign-off's func setup slack is +98.3 ps, and
+       its slack check passes in every mode and corner (run record r06).
    * - DR7
      - Step 1 cannot be fed at one pixel a cycle, since each step-1 pixel sits
        alone in its bank-0 word.
@@ -106,7 +106,7 @@ covering test or run stands, as of the routed design of commit bbc5987
        synthesis and compared with 50,000 placed instances, and the
        specification corrects the planned size if it stays off.
      - Cell count at each synthesis, in the runs table: 68,070 synthesized
-       and 79,680 placed with four lanes, so the specification corrects the
+       and 77,407 placed with four lanes, so the specification corrects the
        planned size.
    * - DR10
      - Sign-off adds the specified macro power to the power that the macro's
@@ -116,7 +116,7 @@ covering test or run stands, as of the routed design of commit bbc5987
      - Sign-off gets run-time copies of the two macro views with internal and
        leakage power removed and timing unchanged.
      - The power report's macro power equals 8 x 2.5 + 4 x 1.5 = 26 mW.
-       Sign-off's power check gives 26.1 mW of 47.5 mW on the workload.
+       Sign-off's power check gives 26.1 mW of 46.8 mW on the workload.
    * - DR11
      - With every chain inside one arm, chains stay within 2% only if an
        arm's share of flip-flops is close to a multiple of 1/16 (a 59.7% west
@@ -151,7 +151,7 @@ covering test or run stands, as of the routed design of commit bbc5987
        integration notes for the test floor.
      - ``flow/check_capture.tcl`` times the crossings as one capture with
        both clocks from the tester clock. On the routed layout at SS the
-       worst hold slack is +172.4 ps from ``hclk`` to ``clk`` and +320.0 ps
+       worst hold slack is +169.4 ps from ``hclk`` to ``clk`` and +280.3 ps
        back, since the flow already repairs hold on these paths in shift
        mode, where both clocks come from one tester clock. The rule stays
        for margin. The fast corner is not run by the check.

@@ -70,3 +70,13 @@ something is linked from its row.
      - +35.5 (before repair)
      - 44 tracks (one site), 173 (two)
      - not routed
+   * - :doc:`r06_trunk_layers`
+     - 18c90f1
+     - GDS, SIGNOFF PASS
+     - 77,407
+     - 12,429
+     - +98.3 / +109.9 (sign-off, SS)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 38 tracks after repair
+     - 0 (router and sign-off)

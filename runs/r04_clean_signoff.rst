@@ -7,10 +7,10 @@ and ``make signoff SIGNOFF_ARGS=--record`` ran on 8 threads for the flow and
 the GDS in 10.3 minutes, checked that the committed bump feed points match
 the grid, ran ``signoff`` over every check in 84.5 minutes, and then the
 project's own checks on the final database, 1 hour 43 minutes in all. The
-run recorded ``runs/signoff.csv``. The layout is the one that the commits
-since then also build (the final DEF is byte for byte the same), and the
-checks added after bbc5987, BIST through the TAP and the capture timing,
-ran on it afterwards.
+run recorded ``runs/signoff.csv``. The commits up to 04e583a build the same
+layout (the final DEF is byte for byte the same), and the checks added after
+bbc5987, BIST through the TAP and the capture timing, ran on it afterwards.
+Run r06 replaces this layout.
 
 Against r03 this layout has port buffers on every switching port, the clock
 check counts only edge-triggered sinks in the skew, and the bump feed points
@@ -71,6 +71,6 @@ capture with both clocks   hold +172.4 ps from hclk to clk, +320.0 ps back, SS
 ========================== ====================================================
 
 Nothing failed. The global-route overflow is the one flow target that this
-run misses: detailed routing started with it, and r05 records the trials
-against it. Not run: the capture timing at the fast corner, and the BIST
+run misses: detailed routing started with it, and r05 and r06 record the
+work against it. Not run: the capture timing at the fast corner, and the BIST
 check on the netlist before layout.

@@ -35,9 +35,10 @@ A third trial kept the layout of r04 and gave global routing its 50 rounds
 by name, which turns off its early end. It stopped after the same six rounds
 with the same 321 tracks, so the rounds were not cut short by the early end.
 
-Neither padding trial reached zero, and neither went on to detailed routing or
-sign-off, so the flow keeps no padding for now and the overflow stays listed
-open. The remaining edges in the one-site trial are again over the row cache
-and its gated-clock roots. The next attempt is one site of padding together
-with a horizontal layer below M6 for the small gated trees' roots, judged at
-global route, followed by a whole sign-off run.
+Neither padding trial reached zero. The remaining edges in the one-site
+trial are again over the row cache and its gated-clock roots. A fourth trial
+took one site of padding together with M4, a horizontal layer below M6, among
+the clock trunk layers: 38 tracks after repair, with better timing and a
+shorter clock tree. A fifth took one site with a placement density of 0.58
+in place of 0.62: 59 tracks. The fourth became the flow, and r06 records its
+whole run.
