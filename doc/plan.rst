@@ -428,6 +428,10 @@ mode      clocks                   held by case analysis                timed
 The BIST select is the output of a flip-flop in ``mbist_ctrl``
 (``u_mbist/bist_sel_q``); the constraints name its pin.
 
+The block is one flat level with no partitions, so the timing that sign-off
+reports is the flat timing of the whole block, and no timing views of parts
+of it are written.
+
 Each clock has its own tree, and the macros' clock pins hang on the ``clk``
 register tree rather than on a tree of their own, so that a macro is clocked
 with the flip-flops around it. The ``clk`` tree must reach every flip-flop and
