@@ -162,7 +162,8 @@ include flow/backend.mk
 # the project's own checks on the final database. From a clean checkout this
 # rebuilds every stage first.
 FINAL_CHECKS := CHECK_SCAN_DB=$(BUILD)/final.odb SIM_DB=$(BUILD)/final.odb \
-    REPORT_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final_slow.spef
+    REPORT_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final_slow.spef \
+    CLOCK_SPEF_FAST=$(BUILD)/final_fast.spef
 
 .PHONY: signoff final_checks
 final_checks: $(BUILD)/final.odb

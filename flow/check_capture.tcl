@@ -5,7 +5,13 @@ set checked_db $::env(CHECK_DB)
 if {![file readable $checked_db]} {
     fail "cannot read $checked_db"
 }
-read_kit
+# CHECK_CORNER is slow or fast; CLOCK_SPEF then holds that corner's
+# parasitics.
+set corner slow
+if {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne ""} {
+    set corner $::env(CHECK_CORNER)
+}
+read_kit $corner
 read_db $checked_db
 
 # Capture on the tester: scan_mode high, scan_en low, and clk and hclk as
@@ -47,8 +53,8 @@ foreach {from to} {hclk clk clk hclk} {
     if {$worst eq ""} {
         fail "no timed path from $from to $to"
     }
-    puts [format "FIGURE capture_hold_%s_to_%s_ps %.1f" $from $to $worst]
-    puts [format "check_capture: %s to %s, worst hold slack %.1f ps, %d endpoints below 0, wires %s" \
-        $from $to $worst $failing $wires]
+    puts [format "FIGURE capture_hold_%s_to_%s_%s_ps %.1f" $from $to $corner $worst]
+    puts [format "check_capture: %s to %s at the %s corner, worst hold slack %.1f ps, %d endpoints below 0, wires %s" \
+        $from $to $corner $worst $failing $wires]
 }
-puts "check_capture: slow corner only; the test rule pulses one of the two clocks in each capture cycle whatever these slacks are"
+puts "check_capture: the test rule pulses one of the two clocks in each capture cycle whatever these slacks are"

@@ -4,8 +4,8 @@ CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: stitch check_scan check_scan_faults scan_shift scan_shift_faults \
     reset_xcheck reset_xcheck_faults bist_tap bist_tap_faults report_slvt \
-    report_hold_area report_utilization report_clock report_capture report_faults checks \
-    checks_faults
+    report_hold_area report_utilization report_clock report_capture report_capture_fast report_faults checks \
+    checks_faults bench_select_fault
 
 # scan chains, stitched after global placement
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
@@ -153,6 +153,15 @@ $(foreach report,$(REPORTS),report_$(report)): report_%: $(REPORT_DB) flow/check
 	$(call run_layout,flow/check_$*.tcl,report_$*,CHECK_DB=$(REPORT_DB) CLOCK_SPEF=$(CLOCK_SPEF) HOLD_LIST=$(HOLD_LIST))
 	@grep "^FIGURE" $(BUILD)/logs/report_$*.log
 
+# The capture race of check_capture at the fast corner as well, with the
+# fast libraries and, once routed, the fast parasitics.
+CLOCK_SPEF_FAST ?=
+
+report_capture_fast: $(REPORT_DB) flow/check_capture.tcl
+	$(call run_layout,flow/check_capture.tcl,report_capture_fast,CHECK_DB=$(REPORT_DB) CHECK_CORNER=fast \
+	    CLOCK_SPEF=$(CLOCK_SPEF_FAST) STD_LIBS_FAST="$(STD_LIBS_FAST)")
+	@grep "^FIGURE" $(BUILD)/logs/report_capture_fast.log
+
 # Each report is also run on a database that is not there.
 report_faults: $(REPORT_DB) $(REPORT_FAULTS) $(foreach report,$(REPORTS),flow/check_$(report).tcl)
 	$(call run_layout_faults,$(REPORT_FAULTS),$(REPORT_DB))
@@ -165,6 +174,24 @@ report_faults: $(REPORT_DB) $(REPORT_FAULTS) $(foreach report,$(REPORTS),flow/ch
 	    echo "report_$${report}_missing: fails as it should: $$(grep -m1 "cannot read" $$out)"; \
 	done
 
-checks: check_scan scan_shift reset_xcheck bist_tap $(foreach report,$(REPORTS),report_$(report))
+checks: check_scan scan_shift reset_xcheck bist_tap $(foreach report,$(REPORTS),report_$(report)) \
+    report_capture_fast
 
-checks_faults: check_scan_faults scan_shift_faults reset_xcheck_faults bist_tap_faults report_faults
+checks_faults: check_scan_faults scan_shift_faults reset_xcheck_faults bist_tap_faults report_faults \
+    bench_select_fault
+
+# The bench's check on row-cache reads, run on the RTL with its limit lowered
+# from 320 pixels to 100, must end the bench with its own message. The
+# bench reports through BENCH FAIL, not through the exit code.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench_select_fault: $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES)
+	@mkdir -p $(CHECKS_DIR)/faults
+	@printf '%s\n' $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) > $(CHECKS_DIR)/faults/bench_select.f
+	@$(call simulate,$(CHECKS_DIR)/faults/bench_select.f,musanze_enc_tb,+test=ctxdist +cache_sel_limit=100,$(CHECKS_DIR)/faults/bench_select.log) \
+	    || { tail -5 $(CHECKS_DIR)/faults/bench_select.log; exit 1; }
+	@grep -q "^BENCH FAIL" $(CHECKS_DIR)/faults/bench_select.log \
+	    || { echo "bench_select_fault: the bench did not fail with the limit lowered"; exit 1; }
+	@grep -q "reads row-cache pixel .* beyond the 100 it holds" $(CHECKS_DIR)/faults/bench_select.log \
+	    || { echo "bench_select_fault: the bench failed without the row-cache message"; exit 1; }
+	@echo "bench_select_fault: fails as it should: $$(grep -m1 'reads row-cache pixel' $(CHECKS_DIR)/faults/bench_select.log)"

@@ -3,7 +3,7 @@
 set build $::env(BUILD)
 set design $::env(DESIGN)
 
-proc read_kit {} {
+proc read_kit {{corner slow}} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(STD_LEFS) {
         read_lef $lef
@@ -11,7 +11,12 @@ proc read_kit {} {
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(STD_LIBS_SLOW) {
+    set libs(slow) STD_LIBS_SLOW
+    set libs(fast) STD_LIBS_FAST
+    if {![info exists libs($corner)] || ![info exists ::env($libs($corner))]} {
+        fail "no standard-cell libraries for the $corner corner"
+    }
+    foreach lib $::env($libs($corner)) {
         read_liberty $lib
     }
     foreach lib $::env(MACRO_LIBS) {
