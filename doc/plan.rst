@@ -528,6 +528,14 @@ pass the bench, and the whole flow reaches GDS with timing met in every mode.
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
+Changes after freeze:
+
+* An assertion in the walker that every neighbour a lane takes from the row
+  cache names one of its 320 pixels. The reason is the equivalence job's
+  finding that the cache's 9-bit select can address past them, where the
+  RTL reads x (the row ``rtl_row_cache_select`` of the pending list). The
+  assertion adds no logic: synthesis writes the same netlist byte for byte.
+
 The outline at freeze is the one above. The die is the L inside a bounding
 box of 204.66 by 204.66 um (41,886 um2, the die area that sign-off reads), of
 which the L itself covers 36,257 um2. The core is the L inside a 2.16 um

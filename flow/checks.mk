@@ -180,18 +180,17 @@ checks: check_scan scan_shift reset_xcheck bist_tap $(foreach report,$(REPORTS),
 checks_faults: check_scan_faults scan_shift_faults reset_xcheck_faults bist_tap_faults report_faults \
     bench_select_fault
 
-# The bench's check on row-cache reads, run on the RTL with its limit lowered
-# from 320 pixels to 100, must end the bench with its own message. The
-# bench reports through BENCH FAIL, not through the exit code.
+# The RTL's check on row-cache reads, run in the bench with its limit
+# lowered from 320 pixels to 100, must stop the run with a failed assertion
+# in the walker.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 bench_select_fault: $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES)
 	@mkdir -p $(CHECKS_DIR)/faults
 	@printf '%s\n' $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) > $(CHECKS_DIR)/faults/bench_select.f
-	@$(call simulate,$(CHECKS_DIR)/faults/bench_select.f,musanze_enc_tb,+test=ctxdist +cache_sel_limit=100,$(CHECKS_DIR)/faults/bench_select.log) \
-	    || { tail -5 $(CHECKS_DIR)/faults/bench_select.log; exit 1; }
-	@grep -q "^BENCH FAIL" $(CHECKS_DIR)/faults/bench_select.log \
-	    || { echo "bench_select_fault: the bench did not fail with the limit lowered"; exit 1; }
-	@grep -q "reads row-cache pixel .* beyond the 100 it holds" $(CHECKS_DIR)/faults/bench_select.log \
-	    || { echo "bench_select_fault: the bench failed without the row-cache message"; exit 1; }
-	@echo "bench_select_fault: fails as it should: $$(grep -m1 'reads row-cache pixel' $(CHECKS_DIR)/faults/bench_select.log)"
+	@if $(call simulate,$(CHECKS_DIR)/faults/bench_select.f,musanze_enc_tb,+define+ROW_CACHE_READ_LIMIT=100 +test=ctxdist,$(CHECKS_DIR)/faults/bench_select.log); then \
+	    echo "bench_select_fault: the bench ran through with the limit lowered"; exit 1; \
+	fi
+	@grep -q "pyr_walker.sv" $(CHECKS_DIR)/faults/bench_select.log \
+	    || { echo "bench_select_fault: the run failed without the walker's assertion, see $(CHECKS_DIR)/faults/bench_select.log"; exit 1; }
+	@echo "bench_select_fault: fails as it should: $$(grep -m1 'pyr_walker.sv' $(CHECKS_DIR)/faults/bench_select.log)"

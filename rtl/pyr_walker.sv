@@ -61,6 +61,11 @@ module pyr_walker #(
     // multiple of 20, so unit n of every tile is placed at n mod 20 and replaces unit n-20.
     localparam logic [8:0] TILE_FILLS = 9'd144;
     localparam int RING_UNITS = 20;
+`ifdef ROW_CACHE_READ_LIMIT
+    localparam int CACHE_READ_LIMIT = `ROW_CACHE_READ_LIMIT;
+`else
+    localparam int CACHE_READ_LIMIT = 16 * RING_UNITS;
+`endif
     localparam int STAGE_DEPTH = 4;
     localparam int STAGE_BITS = $clog2(STAGE_DEPTH);
 
@@ -894,6 +899,16 @@ module pyr_walker #(
 
         assign gather_target = gather_slot(gather_step, gather_count);
         assign gather_value = gather_sel.zero ? 16'd0 : cache_pix[lane];
+
+        // Row-cache read check: a neighbour taken from the cache names one of
+        // its pixels, since the select has room for 512 and the cache reads x
+        // beyond them. Defining ROW_CACHE_READ_LIMIT lowers the limit in
+        // simulation, to show that the check fires.
+        always_ff @(posedge clk) begin
+            if (!rst && gather_go && !gather_sel.zero) begin
+                assert (int'(cache_sel[lane]) < CACHE_READ_LIMIT);
+            end
+        end
 
         for (genvar entry = 0; entry < STAGE_DEPTH; entry++) begin : g_entry
             for (genvar place = 0; place < 4; place++) begin : g_place

@@ -651,34 +651,6 @@ module musanze_enc_tb;
         end
     end
 
-    // Row-cache reads. A neighbour that a lane takes from the row cache must
-    // name one of its 320 pixels, since the cache reads x beyond them and the
-    // walker's select has room for 512. The limit can be lowered with
-    // +cache_sel_limit=N to show that the check fires.
-    localparam int CACHE_PIXELS = 320;
-    int cache_sel_limit;
-    int cache_reads;
-
-    initial begin
-        cache_sel_limit = CACHE_PIXELS;
-        void'($value$plusargs("cache_sel_limit=%d", cache_sel_limit));
-        cache_reads = 0;
-    end
-
-    for (genvar lane = 0; lane < MODEL_LANES; lane++) begin : g_cache_read
-        always @(posedge clk) begin
-            if (dut.u_walker.g_lane[lane].gather_go === 1'b1
-                    && dut.u_walker.g_lane[lane].gather_sel.zero !== 1'b1) begin
-                cache_reads++;
-                if ($isunknown(dut.u_walker.cache_sel[lane])
-                        || int'(dut.u_walker.cache_sel[lane]) >= cache_sel_limit) begin
-                    report_error($sformatf("lane %0d reads row-cache pixel %0d, beyond the %0d it holds",
-                                           lane, dut.u_walker.cache_sel[lane], cache_sel_limit));
-                end
-            end
-        end
-    end
-
     // watchdog
     initial begin
         forever begin
@@ -1599,7 +1571,6 @@ module musanze_enc_tb;
         if (!finished) begin
             $display("FIGURE cycles %0d", run_cycles());
             $display("case %s: %0d chunks and %0d tiles seen on the output, %0d beats taken", case_name, chunks_seen, tiles_out, beats_taken);
-            $display("row-cache reads checked: %0d", cache_reads);
             finished = 1'b1;
             if (errors == 0) begin
                 $display("BENCH PASS");
