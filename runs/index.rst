@@ -80,3 +80,13 @@ something is linked from its row.
      - +12.0 (FF, sign-off)
      - 38 tracks after repair
      - 0 (router and sign-off)
+   * - :doc:`r07_overflow_trials`
+     - e680dbd with trial changes
+     - global route (trials)
+     - not counted
+     - not counted
+     - +35.3 / +63.2 (best overflow, routes)
+     - 0
+     - not kept
+     - 21 to 306 tracks after repair
+     - not routed
