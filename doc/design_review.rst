@@ -4,8 +4,8 @@ Design review
 The review of the plan raised DR1 to DR11 before design work, each with a
 failing case, and the plan was fixed before the RTL was written. A second
 reading of the plan later added DR12 to DR14. The last column says where the
-covering test or run stands, as of the routed design of commit 18c90f1
-(run record r06).
+covering test or run stands, as of the routed design of commit f684c60
+(run record r08), whose layout is the one of 18c90f1 (run record r06).
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,8 @@ covering test or run stands, as of the routed design of commit 18c90f1
        worst hold slack is +169.4 ps from ``hclk`` to ``clk`` and +280.3 ps
        back, since the flow already repairs hold on these paths in shift
        mode, where both clocks come from one tester clock. The rule stays
-       for margin. The fast corner is not run by the check.
+       for margin. At FF (``make report_capture_fast``) the slacks are
+       +61.4 and +156.1 ps (run record r08).
    * - DR14
      - Six lanes, which the plan allowed, cannot reach 0.95 bins per lane and
        cycle: steps 0 to 4 need about 1,600 bank-0 cycles where six lanes

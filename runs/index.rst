@@ -90,3 +90,13 @@ something is linked from its row.
      - not kept
      - 21 to 306 tracks after repair
      - not routed
+   * - :doc:`r08_signoff_assertion`
+     - f684c60
+     - GDS, SIGNOFF PASS
+     - 77,407
+     - 12,429
+     - +98.3 / +109.9 (sign-off, SS)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 38 tracks after repair
+     - 0 (router and sign-off)
