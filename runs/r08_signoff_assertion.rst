@@ -52,3 +52,7 @@ lane 3 at the first read past it.
 
 Global routing still ends 38 tracks on 38 gcell edges over its adjusted
 capacity (run record r07), so that item stays open.
+
+CI (``bash .ci/run``) then passed from a clean clone of 213a03e with an empty
+home folder: 7 steps passed, 0 failed, in 11 minutes 22 seconds on 15 cores,
+with ``bench_select_fault`` failing as it should among the checks' faults.
