@@ -4,7 +4,7 @@ r07: trials against the remaining global-route overflow
 The layout of r06 reaches detailed routing with 55 tracks on 55 gcell edges
 over global routing's adjusted capacity after the first routes, and 38 on 38
 after repair, every one of them by a single track and none short of
-physical tracks. This record keeps six trials that tried to take that to
+physical tracks. This record keeps eight trials that tried to take that to
 zero. None did, and none was taken into the flow. Each trial started from
 the r06 state (commit e680dbd, the same netlist byte for byte) and ran from
 global placement, or from the clock tree where noted, to the end of the
@@ -49,6 +49,9 @@ relief rounds after the first routes, from   8        55, 52, 39,  40 on 40     
 the r06 clock tree                                    45, 49
 sixteen bit slices of the cache in the first 4        216 on 212   210 on 206   not kept         760,816
 pass of global placement
+routability aim of 0.9 in the second pass    6        244 on 235   183 on 175   not kept         742,341
+of global placement
+the same in both passes                      6        158 on 154   147 on 144   not kept         742,447
 ============================================ ======== ============ ============ ================ ==========
 
 * Padding the read multiplexers. The many-input gates stand in every
@@ -69,6 +72,10 @@ pass of global placement
   that each bit's trees would run on the vertical layers. The first pass
   ended with a worst slack of -182 ps, and after the strips were dropped
   the free second pass left a field with more wire and more overflow.
+* Routability aim. Global placement swells cells where its own routes
+  pass a share of capacity, 1.0 by default; the placer's notes give 0.9
+  for blocks placed for sign-off. At 0.9, in the second pass alone or in
+  both, the cache field again came out more crowded.
 
 Outcome
 -------
