@@ -288,6 +288,14 @@ the unit filled 20 units before it and waits until no lane still reads that
 word, so a lane may run ahead of the others by about eight rows in steps 5 and
 6. A lane whose head pixel's neighbours are not yet in the cache waits.
 
+Each lane reads the cache through a port of its own, with a 9-bit select of
+unit and pixel. The 320 pixels are read as two parts, the low 256 by the
+select's low eight bits and the top 64 by its low six, with bit 8 choosing
+between them. A select past the last pixel (bit 8 set and bit 7 or 6 set)
+therefore reads a pixel of the top 64 rather than an undefined value. No read
+that the walker uses goes past the last pixel, which an assertion in the
+walker checks in every bench run.
+
 The crossbar grants at most one read per bank in a cycle: lanes round robin
 first, cache fills after them. A granted lane read returns, one cycle later,
 the pixel and its four neighbours (with the edge rules above applied) in the
@@ -535,6 +543,14 @@ Changes after freeze:
   finding that the cache's 9-bit select can address past them, where the
   RTL reads x (the row ``rtl_row_cache_select`` of the pending list). The
   assertion adds no logic: synthesis writes the same netlist byte for byte.
+* The row cache's read split into the low 256 and the top 64 pixels, so that
+  a select past the last pixel reads a defined pixel (see Front end). The
+  reason is the same finding: the reference that the equivalence job builds
+  from the RTL held x there, and the job had to take it as don't-care. With
+  the change the reference holds no x in the cache, and the job proves the
+  netlist with every x of the reference free. Synthesis grows from 68,082 to
+  68,425 cells (16,932.4 to 16,952.6 um2); the outline at freeze is
+  unchanged.
 
 The outline at freeze is the one above. The die is the L inside a bounding
 box of 204.66 by 204.66 um (41,886 um2, the die area that sign-off reads), of

@@ -45,8 +45,27 @@ module row_cache #(
 
     assign pixels = halves;
 
+    // The read is split at the select's top power of two, so that neither
+    // part can be indexed past its end: the low 256 pixels by the low eight
+    // bits of the select, the top 64 by the low six. With the select's top
+    // bit set, its two bits in between are ignored, so a select past the
+    // last pixel reads a defined pixel of the top 64. The walker's assertion
+    // shows that no read in use goes past the last pixel. Both parts have a
+    // power-of-two size only with 20 units, the walker's ring.
+    localparam int SEL_BITS = $clog2(16 * UNITS);
+    localparam int LOW_PIXELS = 1 << (SEL_BITS - 1);
+    localparam int HIGH_BITS = $clog2(16 * UNITS - LOW_PIXELS);
+
+    logic [LOW_PIXELS-1:0][15:0]             low_pixels;
+    logic [16*UNITS-LOW_PIXELS-1:0][15:0]    high_pixels;
+
+    assign low_pixels = pixels[LOW_PIXELS-1:0];
+    assign high_pixels = pixels[16*UNITS-1:LOW_PIXELS];
+
     for (genvar port = 0; port < PORTS; port++) begin : g_port
-        assign rd_pix[port] = pixels[rd_sel[port]];
+        assign rd_pix[port] = rd_sel[port][SEL_BITS-1]
+                            ? high_pixels[rd_sel[port][HIGH_BITS-1:0]]
+                            : low_pixels[rd_sel[port][SEL_BITS-2:0]];
     end
 
 endmodule
