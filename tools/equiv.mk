@@ -2,14 +2,16 @@
 # eqcheck proves the netlist against it.
 
 # Reference: $(1) is the file, $(2) the log. The scan outputs go, since the
-# netlist is written without them. An undriven net is written as x, which the
-# job below lets any netlist pass, so a reference with one is refused.
+# netlist is written without them. An undriven net, and a read that can pass
+# the end of an array (SV-276), are written as x, which a netlist may match
+# with any value, so a reference with either is refused.
 define write_reference
 	$(PIN) gatesyn ref --top $(DESIGN) $(foreach lib,$(STD_LIBS_SLOW) $(MACRO_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --threads $(THREADS) --findings $(1).findings -o $(1) $(RTL_FILES) \
 	    > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 	@test -f $(1).findings || { echo "reference: no findings file $(1).findings"; exit 1; }
 	@! grep '^undriven ' $(1).findings || { echo "reference: undriven nets in the RTL"; exit 1; }
+	@! grep 'can pass the end' $(1).findings || { echo "reference: a read past the end of an array, held as x"; exit 1; }
 endef
 
 # Job file for a netlist in/$(1), with the reference, the synthesis stages
@@ -19,11 +21,9 @@ endef
 # mode replace the registers are matched by behaviour, not one to one, and
 # the macros are compared at their pins.
 #
-# An x of the reference may take any value in the netlist (golden_x:
-# dont_care). The row cache's pixel select can point past its 320 entries,
-# which the reference reads as x (SV-276), and the select registers have no
-# reset. Under golden_x: free the netlist would have to match every value of
-# that x in states that no run reaches, and the search ends without an answer.
+# Under golden_x: free the netlist has to match every value of an x that is
+# left in the reference (the defaults of its case multiplexers), not the one
+# that suits it.
 define equiv_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -32,7 +32,7 @@ verilog_design1_top: $(DESIGN)
 verilog_design2_top: $(DESIGN)
 liberty_files: [$(call join_list,$(foreach lib,$(STD_LIBS_SLOW) $(addprefix in/,$(notdir $(MACRO_LIBS))),'$(lib)'))]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: [$(call join_list,$(EQUIV_CLOCKS))]
 control_rule: off
