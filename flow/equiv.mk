@@ -1,6 +1,6 @@
 # Equivalence of the placed netlist with the RTL, after tools/equiv.mk
 
-.PHONY: equiv equiv_faults
+.PHONY: equiv equiv_faults equiv_faults_cache_read equiv_reference equiv_reference_fault
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real folder behind build/, with its inputs in
@@ -33,15 +33,46 @@ equiv: $(EQUIV_DIR)/in/net.v
 	tail -5 $(EQUIV_DIR)/net.out; \
 	exit $$status
 
-# A netlist whose gate before a tile-buffer write enable is inverted must be
-# found different (exit 1).
-equiv_faults: $(EQUIV_DIR)/in/net.v $(EQUIV_FAULT)
-	python3 $(EQUIV_FAULT) $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/swapped.v
-	$(file >$(EQUIV_DIR)/swapped.yaml,$(call equiv_job,swapped.v))
+# A netlist with one gate inverted must be found different (exit 1).
+define equiv_fault
+	python3 $(EQUIV_FAULT) $(2) $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/$(1).v
+	$(file >$(EQUIV_DIR)/$(1).yaml,$(call equiv_job,$(1).v))
 	@start=$$(date +%s); \
-	$(call run_equiv,$(EQUIV_DIR),swapped.yaml,swapped.out); status=$$?; \
-	echo "equiv_faults: exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/swapped.out"; \
-	tail -5 $(EQUIV_DIR)/swapped.out; \
-	rm -f $(EQUIV_DIR)/in/swapped.v; \
-	if [ $$status -ne 1 ]; then echo "equiv_faults: a swapped gate was not found (exit $$status, not 1)"; exit 1; fi; \
-	echo "equiv_gate_swap: fails as it should"
+	$(call run_equiv,$(EQUIV_DIR),$(1).yaml,$(1).out); status=$$?; \
+	echo "equiv_faults: $(1): exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/$(1).out"; \
+	tail -5 $(EQUIV_DIR)/$(1).out; \
+	rm -f $(EQUIV_DIR)/in/$(1).v; \
+	if [ $$status -ne 1 ]; then echo "equiv_faults: $(1): the inverted gate was not found (exit $$status, not 1)"; exit 1; fi; \
+	echo "equiv_faults: $(1): fails as it should"
+endef
+
+# The gate before a tile-buffer write enable.
+equiv_faults: $(EQUIV_DIR)/in/net.v $(EQUIV_FAULT)
+	$(call equiv_fault,swapped,)
+
+# A gate of the row cache's read multiplexers. This one is a listed miss:
+# the search ends without an answer (exit 2) rather than with the
+# difference, so the target fails and CI does not run it.
+equiv_faults_cache_read: $(EQUIV_DIR)/in/net.v $(EQUIV_FAULT)
+	$(call equiv_fault,cache_read,--cache-read)
+
+# A reference alone, at REF_OUT, from RTL_FILES.
+REF_OUT ?= $(EQUIV_DIR)/ref_only/ref.v
+equiv_reference:
+	@mkdir -p $(dir $(REF_OUT))
+	$(call write_reference,$(REF_OUT),$(REF_OUT).log)
+
+# The reference must be refused when the row cache reads past its last
+# pixel, as the read did before it was split.
+REF_FAULT_DIR := $(EQUIV_DIR)/ref_fault
+equiv_reference_fault: tests/faults/rtl_read_past_end.py $(RTL_FILES)
+	@rm -rf $(REF_FAULT_DIR) && mkdir -p $(REF_FAULT_DIR)
+	python3 tests/faults/rtl_read_past_end.py rtl/row_cache.sv $(REF_FAULT_DIR)/row_cache.sv
+	@if $(MAKE) --no-print-directory equiv_reference REF_OUT=$(REF_FAULT_DIR)/ref.v \
+	        RTL_FILES="$(patsubst rtl/row_cache.sv,$(REF_FAULT_DIR)/row_cache.sv,$(RTL_FILES))" \
+	        > $(REF_FAULT_DIR)/make.log 2>&1; then \
+	    echo "equiv_reference_fault: a reference that reads past the cache's end was taken"; exit 1; \
+	fi; \
+	grep 'reference: a read past the end of an array' $(REF_FAULT_DIR)/make.log \
+	    || { tail -5 $(REF_FAULT_DIR)/make.log; echo "equiv_reference_fault: refused for another reason"; exit 1; }; \
+	echo "equiv_reference_fault: refused as it should"
