@@ -66,7 +66,29 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
 }
+# The field between the lanes and the tile buffer's pin keep-outs, where
+# the row cache stands, is held to a lower density in the second pass. In
+# the first pass the lanes' regions leave the front end no room for it.
+set tile_bottom 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match {u_tile_buf.*} [$inst getName]]} {
+        set tile_bottom [expr {min($tile_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+    }
+}
+if {$tile_bottom > $height} {
+    fail "no tile-buffer macro"
+}
+set field [list $core_margin $lane_top [expr {$notch_x - $core_margin}] \
+    [expr {$tile_bottom - $macro_halo - $pin_keepout}]]
+set field_blockage [create_blockage -region $field -max_density $field_density]
+puts [format "global_place: field %.2f %.2f %.2f %.2f at most %d%% dense in the second pass" \
+    {*}$field $field_density]
+
 global_placement -incremental -timing_driven -routability_driven -density $place_density \
     -random_seed $place_seed
+
+# The field's blockage has done its work; the later stages and the floorplan
+# check see only the macros' keep-outs.
+odb::dbBlockage_destroy $field_blockage
 
 save_stage 3_1_global

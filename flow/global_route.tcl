@@ -82,6 +82,85 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repaired.rpt
 check_placement
 
+# Repair's incremental routes reroute only the nets it changed, and leave
+# the edges over capacity that they found, so the design is routed again in
+# full. Where edges stay over capacity, the cells around them are spread
+# and the design is routed again (relief). The router keeps the last
+# route's markers when a route makes none, so they are cleared before each
+# route, and a report without a marker means no edge over capacity.
+proc route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category eq "NULL" || $category eq ""} {
+        return 0
+    }
+    $category getMarkerCount
+}
+# The boxes of the edges over capacity after a route that began with no
+# markers: the route's markers and its report must agree.
+proc congestion_boxes {report} {
+    set markers [route_markers]
+    set text ""
+    if {[file exists $report]} {
+        set file [open $report]
+        set text [read $file]
+        close $file
+    } elseif {$markers > 0} {
+        fail "$markers edges over capacity, but no report $report"
+    }
+    set boxes {}
+    set pattern {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)}
+    foreach {all x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    if {[llength $boxes] != $markers || [regexp -all {violation type} $text] != $markers} {
+        fail "$report: [llength $boxes] boxes for $markers markers"
+    }
+    return $boxes
+}
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL" && $category ne ""} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+clear_route_markers
+set report $build/reports/5_1_grt_congestion_rerouted.rpt
+file delete -force $report
+global_route -congestion_report_file $report
+set round 0
+while {[llength [set hot [congestion_boxes $report]]]} {
+    if {$round == $relief_rounds} {
+        fail "[llength $hot] gcell edges over capacity after $relief_rounds relief rounds"
+    }
+    incr round
+    set reach [expr {round($relief_reach * $dbu)}]
+    set spread {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set cell [$inst getBBox]
+        foreach box $hot {
+            lassign $box x0 y0 x1 y1
+            if {[$cell xMax] > round($x0 * $dbu) - $reach && [$cell xMin] < round($x1 * $dbu) + $reach
+                    && [$cell yMax] > round($y0 * $dbu) - $reach && [$cell yMin] < round($y1 * $dbu) + $reach} {
+                lappend spread [sta::find_instance [$inst getName]]
+                break
+            }
+        }
+    }
+    puts "global_route: relief round $round, [llength $hot] gcell edges over capacity, [llength $spread] cells spread"
+    set_placement_padding -instances $spread -left $relief_padding -right $relief_padding
+    detailed_placement
+    clear_route_markers
+    set report $build/reports/5_1_grt_congestion_relief$round.rpt
+    file delete -force $report
+    global_route -congestion_report_file $report
+}
+puts "global_route: no gcell edge over capacity after $round relief rounds"
+check_placement
+
 # Antennas: the kit's LEF gives no layer an antenna rule and the kit has no
 # diode cell, so on this kit there is nothing to check or repair, and the
 # log says so. Should rules appear, the stage stops on any violation.

@@ -22,7 +22,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks from the M2 rails up to the M5 straps put their M3 and M4 pads
+# on the routing tracks. Centred on a rail, an M4 pad stands between two
+# tracks and closes both; on a track it closes one. Global routing's
+# overflow over the row cache lay mostly on the strap columns before.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8

@@ -26,6 +26,14 @@ set pin_strap_reach 0.3
 set pin_stripe_gap 0.024
 set strap_clearance 0.024
 
+# Relief after repair: the cells within this reach (um, two gcells) of each
+# gcell edge still over capacity get this many sites of padding a side, are
+# legalized again, and the design is routed again, for at most this many
+# rounds. Routing must end with no edge over capacity.
+set relief_reach 1.14
+set relief_padding 2
+set relief_rounds 3
+
 # Repair on global routes: the same margins as after the tree, since the
 # routes are near what detailed routing will make.
 set route_setup_margin 10
