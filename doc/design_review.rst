@@ -4,8 +4,8 @@ Design review
 The review of the plan raised DR1 to DR11 before design work, each with a
 failing case, and the plan was fixed before the RTL was written. A second
 reading of the plan later added DR12 to DR14. The last column says where the
-covering test or run stands, as of the routed design of commit f684c60
-(run record r08), whose layout is the one of 18c90f1 (run record r06).
+covering test or run stands, as of the routed design of commit 24e2f65
+(run record r09).
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +105,9 @@ covering test or run stands, as of the routed design of commit f684c60
      - Estimates revised to about 56,000. The cell count is taken at every
        synthesis and compared with 50,000 placed instances, and the
        specification corrects the planned size if it stays off.
-     - Cell count at each synthesis, in the runs table: 68,070 synthesized
-       and 77,407 placed with four lanes, so the specification corrects the
-       planned size.
+     - Cell count at each synthesis, in the runs table: 68,413 synthesized
+       (sign-off's count) and 79,732 placed with four lanes (run record r09),
+       so the specification corrects the planned size.
    * - DR10
      - Sign-off adds the specified macro power to the power that the macro's
        own Liberty gives, so the IR analysis would count about 66 mW of
@@ -116,7 +116,8 @@ covering test or run stands, as of the routed design of commit f684c60
      - Sign-off gets run-time copies of the two macro views with internal and
        leakage power removed and timing unchanged.
      - The power report's macro power equals 8 x 2.5 + 4 x 1.5 = 26 mW.
-       Sign-off's power check gives 26.1 mW of 46.8 mW on the workload.
+       Sign-off's power check gives 26.1 mW of 47.1 mW on the workload
+       (run record r09).
    * - DR11
      - With every chain inside one arm, chains stay within 2% only if an
        arm's share of flip-flops is close to a multiple of 1/16 (a 59.7% west
@@ -151,11 +152,11 @@ covering test or run stands, as of the routed design of commit f684c60
        integration notes for the test floor.
      - ``flow/check_capture.tcl`` times the crossings as one capture with
        both clocks from the tester clock. On the routed layout at SS the
-       worst hold slack is +169.4 ps from ``hclk`` to ``clk`` and +280.3 ps
+       worst hold slack is +294.1 ps from ``hclk`` to ``clk`` and +312.8 ps
        back, since the flow already repairs hold on these paths in shift
        mode, where both clocks come from one tester clock. The rule stays
        for margin. At FF (``make report_capture_fast``) the slacks are
-       +61.4 and +156.1 ps (run record r08).
+       +118.1 and +181.1 ps (run record r09).
    * - DR14
      - Six lanes, which the plan allowed, cannot reach 0.95 bins per lane and
        cycle: steps 0 to 4 need about 1,600 bank-0 cycles where six lanes

@@ -519,9 +519,15 @@ south edge and those of lanes 2 and 3 on the east edge. The packer sits by the
 output pins and ``ahb_cfg`` by the AHB pins. Every macro has a 1.08 um halo
 free of rows and a 3.24 um keep-out in front of its pins, where global
 placement holds cell density under 10% so that hold buffers find room later.
+The field between the lanes and those keep-outs, where the walker's row cache
+stands, is held to at most 60% density in the second pass of global
+placement, since the cache's read multiplexers and gated clocks need more
+routing per cell than the rest of the core.
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over
-logic and macros, and an M8 and M9 mesh that carries power only. M6 and M8
+logic and macros, and an M8 and M9 mesh that carries power only. The via
+stacks from the rails to the M5 straps keep their M3 and M4 pads on the
+routing tracks. M6 and M8
 both run horizontally, so sparse M7 straps (0.544 um wide, a pair every
 21.6 um) join them. VDD bumps
 stand on a 50 um grid and VSS bumps on the same grid shifted by 25 um in x and

@@ -100,3 +100,13 @@ something is linked from its row.
      - +12.0 (FF, sign-off)
      - 38 tracks after repair
      - 0 (router and sign-off)
+   * - :doc:`r09_route_overflow_closed`
+     - 24e2f65 (trials from e680dbd and f2bbd06)
+     - GDS, SIGNOFF PASS
+     - 79,732
+     - 12,655
+     - +46.7 / +68.8 (sign-off, SS)
+     - 0
+     - +13.2 (FF, sign-off)
+     - none after three relief rounds (trials 1 to 224 tracks)
+     - 0 (router and sign-off)
