@@ -203,3 +203,8 @@ reset, BIST through the TAP with all twelve macros passing and planted
 faults in macros 6 and 10 setting only their bits. Mutants: 27 of 30 and 20
 of 20 in control logic, the three survivors of ``tb/survivors.rst``.
 Coverage: 99.2% of lines and 97.8% of branches.
+
+CI (``bash .ci/run``) then passed from a clean clone of 6a1293b with an empty
+home folder: 7 steps passed, 0 failed, in 7 minutes 35 seconds on 15 cores,
+with ``equiv_reference_fault`` refusing the reference with the old read and
+``equiv_faults`` finding its inverted gate.
