@@ -190,6 +190,22 @@ SS, hclk to clk / back
 the same at FF          +61.4 / +156.1 ps     +118.1 / +181.1 ps
 ======================= ===================== =====================
 
+Sign-off's worst path in each mode and corner (its ``slack`` items, setup
+and hold at SS and FF)::
+
+    setup/func/SS    0.04669 ns, g_lane[3].u_lane.u_back.u_coder.c_fast_q[2]$_DFFE_PP_/QN to g_lane[3].u_lane.u_back.u_coder.w_shift_q$_SDFFE_PP0P_/D
+    hold/func/SS     0.034225 ns, u_xbar.pix_nb[37]$_DFF_P_/QN to u_walker.u_cache.g_half[127].half_q[24]$_DFF_P_/SI
+    setup/func/FF    0.33313 ns, m_axis_enc_tready to u_pack.out_data_q[8]$_SDFFE_PP0P_/D
+    hold/func/FF     0.01315 ns, u_walker.g_lane[0].g_entry[3].g_place[0].nb_q[13]$_DFF_P_/QN to u_walker.g_lane[0].g_entry[0].g_place[2].nb_q[13]$_DFF_P_/SI
+    setup/shift/SS   4.3213 ns, scan_lockup_0/Q to u_ahb.rdata_q[19]$_SDFFE_PP0P_/SI
+    hold/shift/SS    0.034225 ns, u_xbar.pix_nb[37]$_DFF_P_/QN to u_walker.u_cache.g_half[127].half_q[24]$_DFF_P_/SI
+    setup/shift/FF   4.4903 ns, scan_lockup_0/Q to u_ahb.rdata_q[19]$_SDFFE_PP0P_/SI
+    hold/shift/FF    0.01315 ns, u_walker.g_lane[0].g_entry[3].g_place[0].nb_q[13]$_DFF_P_/QN to u_walker.g_lane[0].g_entry[0].g_place[2].nb_q[13]$_DFF_P_/SI
+    setup/bist/SS    0.068843 ns, g_lane[0].u_lane.u_back.u_coder.c_slow_q[9]$_DFFE_PP_/QN to g_lane[0].u_lane.u_back.u_coder.w_top_q[7]$_DFFE_PP_/D
+    hold/bist/SS     0.034225 ns, u_xbar.pix_nb[37]$_DFF_P_/QN to u_walker.u_cache.g_half[127].half_q[24]$_DFF_P_/SI
+    setup/bist/FF    0.44412 ns, u_walker.u_cache.g_half[98].half_q[5]$_DFF_P_/QN to scan_lockup_2/D
+    hold/bist/FF     0.01315 ns, u_walker.g_lane[0].g_entry[3].g_place[0].nb_q[13]$_DFF_P_/QN to u_walker.g_lane[0].g_entry[0].g_place[2].nb_q[13]$_DFF_P_/SI
+
 The worst setup path at SS runs inside lane 3's coder (``c_fast_q`` to
 ``w_shift_q``), the worst hold path at FF between two walker entries. The
 lower density over the cache's field costs 19% more wire, 0.13 points of
