@@ -220,6 +220,12 @@ faults in macros 6 and 10 setting only their bits. Mutants: 27 of 30 and 20
 of 20 in control logic, the three survivors of ``tb/survivors.rst``.
 Coverage: 99.2% of lines and 97.8% of branches.
 
+A weakness: the overflow is a noisy function of the placement (181 edges
+to 1 between trials that differ little), and the relief reached zero only in
+its third and last round, so a later change of the netlist or the flow may
+end the global-route stage with edges over capacity. The stage then stops
+with the count rather than going on to detailed routing.
+
 CI (``bash .ci/run``) then passed from a clean clone of 6a1293b with an empty
 home folder: 7 steps passed, 0 failed, in 7 minutes 35 seconds on 15 cores,
 with ``equiv_reference_fault`` refusing the reference with the old read and
