@@ -2,6 +2,7 @@
 
 CHECKS_DIR := $(BUILD)/checks
 
+.PHONY: bench_netlist bench_netlist_faults
 .PHONY: stitch check_scan check_scan_faults scan_shift scan_shift_faults \
     reset_xcheck reset_xcheck_faults bist_tap bist_tap_faults report_slvt \
     report_hold_area report_utilization report_clock report_capture report_capture_fast report_faults checks \
@@ -178,7 +179,7 @@ checks: check_scan scan_shift reset_xcheck bist_tap $(foreach report,$(REPORTS),
     report_capture_fast
 
 checks_faults: check_scan_faults scan_shift_faults reset_xcheck_faults bist_tap_faults report_faults \
-    bench_select_fault
+    bench_select_fault bench_netlist_faults
 
 # The RTL's check on row-cache reads, run in the bench with its limit
 # lowered from 320 pixels to 100, must stop the run with a failed assertion
@@ -194,3 +195,62 @@ bench_select_fault: $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES)
 	@grep -q "pyr_walker.sv" $(CHECKS_DIR)/faults/bench_select.log \
 	    || { echo "bench_select_fault: the run failed without the walker's assertion, see $(CHECKS_DIR)/faults/bench_select.log"; exit 1; }
 	@echo "bench_select_fault: fails as it should: $$(grep -m1 'pyr_walker.sv' $(CHECKS_DIR)/faults/bench_select.log)"
+
+# The bench on the placed netlist, in CI: every run that the bench lists, on
+# the netlist in place of the RTL, with the macros' models and the cells'
+# models, four-state from x. It stands in where the equivalence job can't
+# show a fault (the row cache's read multiplexers, see signoff/pending).
+# Sign-off runs the bench on the synthesized and the final netlist itself,
+# so this target is not part of the checks on the final database. A run
+# passes only when the simulator ends with exit 0 and the log's last line is
+# BENCH PASS with no ERROR line before it. A ~ in an entry stands for a space.
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "~") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_NETLIST_DIR := $(CHECKS_DIR)/bench_netlist
+BENCH_NETLIST_SUFFIX := $(filter-out tb/models/%,$(BENCH_FILES))
+
+# $(1) the netlist, $(2) the list file, $(3) the plusargs, $(4) the log;
+# the shell's status is the run's.
+define bench_on_netlist
+	{ printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1) $(BENCH_NETLIST_SUFFIX) > $(2) && \
+	  $(call simulate,$(2),$(BENCH_TOP),$(3),$(4)) && \
+	  [ "$$(tail -n 1 $(4))" = "BENCH PASS" ] && ! grep -q "^ERROR" $(4); }
+endef
+
+bench_netlist: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) design.json
+	@rm -rf $(BENCH_NETLIST_DIR) && mkdir -p $(BENCH_NETLIST_DIR)
+	@total=0; passed=0; \
+	for entry in $(BENCH_RUNS); do \
+	    args=$$(echo $$entry | tr '~' ' '); name=$$(echo $$entry | tr -c 'a-z0-9_\n' '_' | sed 's/^_*//'); \
+	    log=$(BENCH_NETLIST_DIR)/$$name.log; total=$$((total + 1)); \
+	    if $(call bench_on_netlist,$(SIM_NETLIST),$(BENCH_NETLIST_DIR)/bench.f,$$args,$$log); then \
+	        passed=$$((passed + 1)); echo "bench_netlist: $$args: BENCH PASS"; \
+	    else \
+	        echo "bench_netlist: $$args: failed, see $$log"; grep -m 3 "ERROR\|BENCH FAIL" $$log; \
+	    fi; \
+	done; \
+	grep -h "^FIGURE bins_per_lane_cycle\|^FIGURE mpixel_per_s" $(BENCH_NETLIST_DIR)/test_workload.log \
+	    | sed 's/^FIGURE /FIGURE netlist_/'; \
+	echo "FIGURE bench_netlist_runs_passed $$passed of $$total"; \
+	[ $$total -gt 0 ] && [ $$passed -eq $$total ]
+
+# The bench on a netlist with one gate inverted must fail, with the message
+# given: fault option:message, with + for a space. The gate before a
+# tile-buffer write enable leaves the output unknown; a gate of the row
+# cache's read multiplexers makes a chunk differ from the model's.
+GATE_FAULT := tests/faults/equiv_gate_swap.py
+BENCH_NETLIST_FAULTS := default:is+unknown --cache-read:differs
+
+bench_netlist_faults: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(GATE_FAULT)
+	@mkdir -p $(CHECKS_DIR)/faults
+	@for entry in $(BENCH_NETLIST_FAULTS); do \
+	    option=$${entry%%:*}; expect=$$(echo $${entry#*:} | tr + ' '); \
+	    name=bench_netlist_$$(echo $$option | tr -d '-'); out=$(CHECKS_DIR)/faults/$$name; \
+	    python3 $(GATE_FAULT) $$(echo $$option | sed 's/^default$$//') $(SIM_NETLIST) $$out.v || exit 1; \
+	    if $(call bench_on_netlist,$$out.v,$$out.f,+test=ctxdist,$$out.log); then \
+	        echo "$$name: the bench passed on a netlist with an inverted gate"; exit 1; \
+	    fi; \
+	    grep -q "$$expect" $$out.log || { echo "$$name: failed without '$$expect', see $$out.log"; exit 1; }; \
+	    echo "$$name: fails as it should: $$(grep -m1 "$$expect" $$out.log)"; \
+	    rm -f $$out.v; \
+	done
