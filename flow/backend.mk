@@ -1,7 +1,7 @@
 # Clock trees, routing, fill and the hand-off views, the GDS, the ECO
 # stage and the layout pictures, after the placement stages of the Makefile
 
-.PHONY: cts route finish gds eco picture
+.PHONY: cts route finish gds eco picture views check_views check_views_faults
 
 # The back end times every mode at both corners, so it reads the fast
 # libraries too.
@@ -37,6 +37,51 @@ $(BUILD)/final.odb: $(SIG)/6_final
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef: $(BUILD)/final.odb ;
 
 finish: $(BUILD)/final.odb
+
+# Hand-off views for the chip: the LEF abstract and a Liberty timing view of
+# functional mode at each corner, each corner in a session of its own.
+VIEWS_DIR := $(BUILD)/handoff
+VIEWS_INPUTS := $(BUILD)/final.odb flow/views.tcl flow/common.tcl $(SDC_ALL)
+
+$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_layout,flow/views.tcl,6_views_slow,$(BACKEND_ENV) VIEWS_CORNER=slow VIEWS_OUT=$@ \
+	    VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib ;
+
+$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_layout,flow/views.tcl,6_views_fast,$(BACKEND_ENV) VIEWS_CORNER=fast VIEWS_OUT=$@)
+
+VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+
+views: $(VIEWS)
+
+# The views against the final layout: size, pins, nothing in the notch, and
+# the fast view faster than the slow one on every clock arc.
+check_views: $(VIEWS) $(BUILD)/final.def flow/check_views.py
+	python3 flow/check_views.py $(DESIGN) $(BUILD)/final.def $(VIEWS) > $(BUILD)/logs/check_views.log 2>&1; \
+	    status=$$?; cat $(BUILD)/logs/check_views.log; exit $$status
+
+# Each spoiled copy of the views must fail the check with its message:
+# fault:message, with + for a space.
+VIEWS_FAULTS := fast_is_slow:not+faster+in+the+fast+view notch_shape:lie+in+the+notch \
+    pin_dropped:LEF+pins+and+layout+ports+differ
+
+check_views_faults: $(VIEWS) $(BUILD)/final.def flow/check_views.py tests/faults/views_fault.py
+	@for entry in $(VIEWS_FAULTS); do \
+	    fault=$${entry%%:*}; expect=$$(echo $${entry#*:} | tr + ' '); \
+	    out=$(BUILD)/checks/faults/views_$$fault; rm -rf $$out; \
+	    python3 tests/faults/views_fault.py $$fault $(VIEWS) $$out || exit 1; \
+	    if python3 flow/check_views.py $(DESIGN) $(BUILD)/final.def $$out/block.lef $$out/slow.lib $$out/fast.lib \
+	            > $$out/check.log 2>&1; then \
+	        echo "views_$$fault: check_views passed on spoiled views"; exit 1; \
+	    fi; \
+	    grep -q "$$expect" $$out/check.log || { echo "views_$$fault: failed without '$$expect', see $$out/check.log"; exit 1; }; \
+	    echo "views_$$fault: fails as it should: $$(grep -m1 "$$expect" $$out/check.log | cut -c1-160)"; \
+	    rm -rf $$out; \
+	done
 
 # GDS from the final DEF with the kit's layer map and cell layouts; the
 # macros have no layout and stay black boxes.
