@@ -29,10 +29,14 @@ set strap_clearance 0.024
 # Relief after repair: the cells within this reach (um, two gcells) of each
 # gcell edge still over capacity get this many sites of padding a side, are
 # legalized again, and the design is routed again, for at most this many
-# rounds. Routing must end with no edge over capacity.
+# rounds. Routing must end with no edge over capacity. Padding stays on a
+# cell once given, so each round spreads the cells round a lasting edge
+# further. Run record r09 needed all of its three rounds (2, 2, then 0
+# edges), so the limit is six: a later netlist gets three more before the
+# stage stops with the count.
 set relief_reach 1.14
 set relief_padding 2
-set relief_rounds 3
+set relief_rounds 6
 
 # Repair on global routes: the same margins as after the tree, since the
 # routes are near what detailed routing will make.
