@@ -5,6 +5,46 @@ Musanze-ENC is handed over as one hard block, ``musanze_enc``, with its GDS,
 LEF, Liberty views, netlist, SPEF and one SDC per mode. This page lists what
 the chip needs to know beyond the ports and registers of the interface page.
 
+Views
+-----
+
+``make signoff`` (or ``make views`` on a finished layout) writes them under
+``build/musanze_enc/``:
+
+================================== =============================================
+file                               what it is
+================================== =============================================
+``final.gds``                      the layout; the 12 SRAM macros stay black
+                                   boxes, since the kit's macros have no layout
+``handoff/musanze_enc.lef``        the LEF abstract: pins on M4 and M5 at the
+                                   edges, VDD and VSS on M9, obstructions over
+                                   the block's own shapes
+``handoff/musanze_enc_slow.lib``   timing view of functional mode at SS (0.63
+                                   V, 100 C) on the extracted wires
+``handoff/musanze_enc_fast.lib``   the same at FF (0.77 V, 0 C)
+``final.v``                        the netlist, without fill, decap and tap
+                                   cells
+``final_slow.spef``,               the parasitics (the kit has one set of
+``final_fast.spef``                extraction rules, so the two are the same)
+``constraints/*.sdc``              one SDC a mode: ``func``, ``shift``,
+                                   ``bist``
+================================== =============================================
+
+The LEF's SIZE is the bounding box, 204.66 um square. The kit's technology
+LEF has no overlap layer to draw the L, so the abstract cannot say that the
+notch is outside the block; it carries no pin, obstruction or shape there,
+and the chip's placer has to be told that the panel-link block may stand in
+it. Each timing view was written in a session with only its own corner
+loaded, and without a driving cell on the ports, so its arcs start at the
+pin and the chip's own drivers count once. The views describe functional
+mode only; scan shift and BIST are timed inside the block by sign-off.
+Exceptions between the block's own clocks are not in the views, which makes
+them tighter there, never looser. ``make check_views`` holds the views to
+the final layout (size, one pin for each port, nothing in the notch, every
+clock arc faster at FF than at SS), and ``make check_views_faults`` shows it
+failing on a fast view that is the slow one, an obstruction in the notch and
+a dropped pin.
+
 Clocks and resets
 -----------------
 
