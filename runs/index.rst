@@ -110,3 +110,13 @@ something is linked from its row.
      - +13.2 (FF, sign-off)
      - none after three relief rounds (trials 1 to 224 tracks)
      - 0 (router and sign-off)
+   * - :doc:`r10_handoff_views`
+     - cf7360a
+     - GDS, SIGNOFF PASS, hand-off views
+     - 79,732
+     - 12,655
+     - +46.7 / +68.8 (sign-off, SS)
+     - 0
+     - +13.2 (FF, sign-off)
+     - none after three relief rounds (of six allowed)
+     - 0 (router and sign-off)

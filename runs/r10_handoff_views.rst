@@ -1,0 +1,106 @@
+r10: hand-off views, the bench on the placed netlist, and sign-off of cf7360a
+=============================================================================
+
+This record covers the changes from 8bbc4fc to cf7360a and the sign-off run
+of cf7360a. None of them changes the RTL, the constraints or the layout
+scripts' path through r09's design: the run rebuilt the same layout.
+
+The bench on the placed netlist (0415a34)
+-----------------------------------------
+
+The equivalence job ends without an answer (exit 2) on a netlist with a gate
+of the row cache's read multiplexers inverted (run record r09), so it is not
+shown to check that logic. ``make bench_netlist`` runs the bench's twelve
+runs on the placed netlist in place of the RTL, four-state from x, with the
+kit's cell models and the project's macro models. ``make
+bench_netlist_faults`` runs the ``ctxdist`` run on two spoiled copies of that
+netlist:
+
+* the gate before a tile-buffer write enable inverted: the run fails with
+  ``m_axis_enc_tvalid is unknown``;
+* the first gate of the row cache's read multiplexers that a storage
+  flip-flop drives, inverted: the run fails with ``tile 0 lane 3 chunk 0
+  differs``.
+
+Both run in CI on the stitched netlist (12 of 12 runs pass, about 50 s;
+faults about 5 s). Run by hand on r09's final netlist, the twelve runs also
+passed, with 0.9506 bins per lane and cycle and 573.4 Mpixel/s on the
+workload run, as on the RTL. They are not part of ``make signoff``: sign-off
+runs the bench on the synthesized and the final netlist itself (its
+``gatesim`` check). The row of ``signoff/pending`` now starts with 'tool:'
+and names this stand-in.
+
+Hand-off views (95f43f1)
+------------------------
+
+``make views`` writes the LEF abstract and a Liberty timing view of
+functional mode at SS and at FF, each corner in a session of its own, with
+the ports' driving cell left out of the constraints while they are read.
+Written around the L-shaped die, the first abstract had 35 obstructions
+over the notch, one on each layer from the implant layers to M9 and 15 on
+M5, and ``make check_views`` failed on it; the abstract is now written with
+the die taken as its box for that session, and has none there. A fast view
+written in one session with both corners loaded and the fast corner named
+gave the same figures as the one written alone, so the trap of mixed corners
+was not seen here; the views are still written one corner a session.
+
+Relief rounds (7e0b89f)
+-----------------------
+
+Global routing's relief may now take six rounds, not three. This run took
+the same path as r09 and ended in round three, with the same congestion
+reports byte for byte.
+
+Sign-off of cf7360a
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of cf7360a
+into an empty build folder, at 8 threads and 4 sign-off jobs: 48 minutes 22
+seconds in all. Global routing: 1 edge over capacity after the first routes
+and after repair, 2 after the full route and after relief rounds 1 and 2,
+none after round 3. The final DEF and netlist are byte for byte those of
+r09's build. Sign-off's verdict::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS musanze_enc: 28 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+
+It rewrote ``runs/signoff.csv`` with the same content as r09's, so every
+figure of r09's table stands: setup at SS +46.7 / +68.8 ps (func / bist),
+hold at FF +13.2 ps, 68,413 synthesized and 79,732 placed cells, 47.1 mW on
+the workload with 26.1 mW in the macros, static IR drop 2.08%.
+
+The project's own checks on the final database passed with r09's figures
+(16 chains of 1,010 to 1,011 flip-flops, all 2,176 bits shifted through, no
+control output unknown after reset, BIST through the TAP with all twelve
+macros passing and planted faults in macros 6 and 10 setting only their
+bits, SLVT 6.23%, hold buffers 2.73%, L core 56.66%, clk skew 26.1 ps and
+insertion 323.8 ps, capture hold +294.1 / +312.8 ps at SS and +118.1 /
++181.1 ps at FF). The views check::
+
+    FIGURE views_lef_pins 266
+    FIGURE views_lef_shapes 51439
+    FIGURE views_lef_shapes_in_notch 0
+    FIGURE views_clock_to_output_ps_slow 215.3 to 859.9
+    FIGURE views_clock_to_output_ps_fast 111.1 to 427.0
+    FIGURE views_clock_arcs 210
+    check_views: ok
+
+and each of its three faults failed it: a fast view that is the slow one
+(210 of 210 clock arcs not faster), an M4 obstruction in the notch, and a
+dropped pin. The clock-to-output figures span every entry of the tables;
+the largest at SS, 859.9 ps, is ``clk`` to ``m_axis_enc_tdata[0]`` at the
+far corner of its table (largest clock slew and a 92 fF load), against the
+3 fF load of the constraints.
+
+CI (``bash .ci/run``) then passed from a clean clone of 3674853 with an
+empty home folder: 7 steps passed, 0 failed, in 8 minutes 35 seconds on 15
+cores. Its checks step ran the bench's twelve runs on the stitched netlist
+(12 of 12, with 0.9506 bins per lane and cycle on the workload run) and
+saw both inverted gates fail the bench.
+
+Not done here: the views were not read into a chip-level design, so no
+timing of the block as a part of a top was run.
