@@ -1,7 +1,8 @@
 # Clock trees, routing, fill and the hand-off views, the GDS, the ECO
 # stage and the layout pictures, after the placement stages of the Makefile
 
-.PHONY: cts route finish gds eco picture views check_views check_views_faults
+.PHONY: cts route finish gds eco picture views check_views check_views_faults check_views_timing \
+    check_views_timing_faults
 
 # The back end times every mode at both corners, so it reads the fast
 # libraries too.
@@ -39,24 +40,70 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast
 finish: $(BUILD)/final.odb
 
 # Hand-off views for the chip: the LEF abstract and a Liberty timing view of
-# functional mode at each corner, each corner in a session of its own.
+# functional mode at each corner, each corner in a session of its own. The
+# writer leaves the derates out of the clock-to-output arcs, so its views go
+# to raw/ and views_derate.py puts them in (run record r10).
 VIEWS_DIR := $(BUILD)/handoff
 VIEWS_INPUTS := $(BUILD)/final.odb flow/views.tcl flow/common.tcl $(SDC_ALL)
 
-$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(VIEWS_INPUTS)
-	@mkdir -p $(VIEWS_DIR)
+$(VIEWS_DIR)/raw/$(DESIGN)_slow.lib: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)/raw
 	$(call run_layout,flow/views.tcl,6_views_slow,$(BACKEND_ENV) VIEWS_CORNER=slow VIEWS_OUT=$@ \
 	    VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef)
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib ;
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/raw/$(DESIGN)_slow.lib ;
 
-$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(VIEWS_INPUTS)
-	@mkdir -p $(VIEWS_DIR)
+$(VIEWS_DIR)/raw/$(DESIGN)_fast.lib: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)/raw
 	$(call run_layout,flow/views.tcl,6_views_fast,$(BACKEND_ENV) VIEWS_CORNER=fast VIEWS_OUT=$@)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/raw/$(DESIGN)_%.lib flow/views_derate.py constraints/common.sdc
+	python3 flow/views_derate.py constraints/common.sdc $< $@
 
 VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
 
 views: $(VIEWS)
+
+# Port slacks of each view in a wrapper against the flat block's, with the
+# same plain budgets, at each corner; flow/check_views_timing.tcl says how.
+VIEWS_TIMING_DIR := $(BUILD)/checks/views
+VIEWS_TIMING_SCRIPTS := flow/check_views_timing.tcl flow/compare_views_timing.py flow/common.tcl
+
+# $(1) corner, $(2) view, $(3) name of the view's table and log
+define views_timing_view
+	$(call run_layout,flow/check_views_timing.tcl,views_timing_$(3),$(BACKEND_ENV) VIEWS_CORNER=$(1) \
+	    VIEWS_SIDE=view VIEWS_LIB=$(2) VIEWS_TABLE=$(VIEWS_TIMING_DIR)/$(3).txt \
+	    VIEWS_WRAPPER=$(VIEWS_TIMING_DIR)/views_top_$(1).v)
+endef
+
+$(VIEWS_TIMING_DIR)/flat_%.txt: $(BUILD)/final.odb $(BUILD)/final_%.spef $(VIEWS_TIMING_SCRIPTS) $(SDC_ALL)
+	@mkdir -p $(VIEWS_TIMING_DIR)
+	$(call run_layout,flow/check_views_timing.tcl,views_timing_flat_$*,$(BACKEND_ENV) VIEWS_CORNER=$* \
+	    VIEWS_SIDE=flat VIEWS_TABLE=$@ VIEWS_WRAPPER=$(VIEWS_TIMING_DIR)/views_top_$*.v)
+
+$(VIEWS_TIMING_DIR)/view_%.txt: $(VIEWS_TIMING_DIR)/flat_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib
+	$(call views_timing_view,$*,$(VIEWS_DIR)/$(DESIGN)_$*.lib,view_$*)
+
+check_views_timing: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/view_$(corner).txt)
+	@status=0; for corner in slow fast; do \
+	    python3 flow/compare_views_timing.py $$corner $(VIEWS_TIMING_DIR)/flat_$$corner.txt \
+	        $(VIEWS_TIMING_DIR)/view_$$corner.txt || status=1; \
+	done; exit $$status
+
+# The writer's own view, before the derates go in, must fail the comparison
+# as optimistic at both corners.
+check_views_timing_faults: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/flat_$(corner).txt \
+        $(VIEWS_DIR)/raw/$(DESIGN)_$(corner).lib)
+	@for corner in slow fast; do \
+	    $(call views_timing_view,$$corner,$(VIEWS_DIR)/raw/$(DESIGN)_$$corner.lib,raw_$$corner); \
+	    log=$(VIEWS_TIMING_DIR)/raw_$$corner.compare.log; \
+	    if python3 flow/compare_views_timing.py $$corner $(VIEWS_TIMING_DIR)/flat_$$corner.txt \
+	            $(VIEWS_TIMING_DIR)/raw_$$corner.txt > $$log 2>&1; then \
+	        echo "views_raw_$$corner: the view without derates passed the comparison"; exit 1; \
+	    fi; \
+	    grep -q "ps optimistic" $$log || { echo "views_raw_$$corner: failed without 'ps optimistic', see $$log"; exit 1; }; \
+	    echo "views_raw_$$corner: fails as it should: $$(grep -m1 'ps optimistic' $$log)"; \
+	done
 
 # The views against the final layout: size, pins, nothing in the notch, and
 # the fast view faster than the slow one on every clock arc.
