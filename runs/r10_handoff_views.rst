@@ -1,8 +1,8 @@
 r10: hand-off views, the bench on the placed netlist, and sign-off of cf7360a
 =============================================================================
 
-This record covers the changes from 8bbc4fc to cf7360a and the sign-off run
-of cf7360a. None of them changes the RTL, the constraints or the layout
+This record covers the changes from 8bbc4fc to 9465809, the sign-off run of
+cf7360a, and the project's checks at 9465809 on that run's build. None of them changes the RTL, the constraints or the layout
 scripts' path through r09's design: the run rebuilt the same layout.
 
 The bench on the placed netlist (0415a34)
@@ -94,13 +94,47 @@ and each of its three faults failed it: a fast view that is the slow one
 dropped pin. The clock-to-output figures span every entry of the tables;
 the largest at SS, 859.9 ps, is ``clk`` to ``m_axis_enc_tdata[0]`` at the
 far corner of its table (largest clock slew and a 92 fF load), against the
-3 fF load of the constraints.
+3 fF load of the constraints. These are the writer's figures, before the
+derates went into the clock-to-output arcs (see below: 902.9 ps after).
 
 CI (``bash .ci/run``) then passed from a clean clone of 3674853 with an
 empty home folder: 7 steps passed, 0 failed, in 8 minutes 35 seconds on 15
 cores. Its checks step ran the bench's twelve runs on the stitched netlist
 (12 of 12, with 0.9506 bins per lane and cycle on the workload run) and
 saw both inverted gates fail the bench.
+
+The views timed against the flat block (e592085)
+------------------------------------------------
+
+After the run, the Liberty views were timed in a wrapper and the flat block
+with the same plain budgets: every port against its clock's edge at the
+block's clock pin, no external delay, no driving cell, the functional
+constraints' case analysis, derates and exceptions on the flat side, and
+clocks propagated into the view's clock pins. Inputs matched to 0.34 ps.
+Outputs were optimistic in the view by 12 to 26 ps for setup and 11 to 24
+ps for hold at SS; with the derates set to 1 on the flat side they matched
+to 0.3 ps, so the writer leaves the 5% derates out of the clock-to-output
+arcs while it keeps them in the inputs' arcs. ``flow/views_derate.py`` now
+scales those arcs' delay tables by the constraints' late and early
+derates, and ``make check_views_timing`` compares the 416 setup and hold
+slacks at each corner. ``make final_checks`` at 9465809 on this run's build
+(same layout, views rebuilt) passed all of the project's checks again, and::
+
+    FIGURE views_clock_to_output_ps_slow 204.5 to 902.9
+    FIGURE views_clock_to_output_ps_fast 105.6 to 448.4
+    FIGURE views_timing_slow_slacks_compared 416
+    FIGURE views_timing_slow_most_optimistic_ps 0.00
+    FIGURE views_timing_slow_most_pessimistic_ps 0.59
+    FIGURE views_timing_fast_slacks_compared 416
+    FIGURE views_timing_fast_most_optimistic_ps 0.00
+    FIGURE views_timing_fast_most_pessimistic_ps 0.33
+
+``make check_views_timing_faults`` times the writer's own views the same
+way, and they fail as they should (12.53 ps optimistic at SS, 6.26 ps at
+FF, both at ``ahb_hrdata[0]`` setup). The comparison leaves out ``rst_n``,
+``trst_n``, ``scan_en``, ``scan_mode`` and ``scan_out``, which have no plain
+budget in functional mode, and the views' clock-tree arcs, which no port
+slack uses.
 
 Not done here: the views were not read into a chip-level design, so no
 timing of the block as a part of a top was run.
