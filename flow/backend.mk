@@ -67,7 +67,8 @@ views: $(VIEWS)
 # Port slacks of each view in a wrapper against the flat block's, with the
 # same plain budgets, at each corner; flow/check_views_timing.tcl says how.
 VIEWS_TIMING_DIR := $(BUILD)/checks/views
-VIEWS_TIMING_SCRIPTS := flow/check_views_timing.tcl flow/compare_views_timing.py flow/common.tcl
+VIEWS_TIMING_SCRIPTS := flow/check_views_timing.tcl flow/compare_views_timing.py flow/check_views.py \
+    flow/common.tcl
 
 # $(1) corner, $(2) view, $(3) name of the view's table and log
 define views_timing_view
@@ -84,26 +85,36 @@ $(VIEWS_TIMING_DIR)/flat_%.txt: $(BUILD)/final.odb $(BUILD)/final_%.spef $(VIEWS
 $(VIEWS_TIMING_DIR)/view_%.txt: $(VIEWS_TIMING_DIR)/flat_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib
 	$(call views_timing_view,$*,$(VIEWS_DIR)/$(DESIGN)_$*.lib,view_$*)
 
-check_views_timing: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/view_$(corner).txt)
+check_views_timing: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/view_$(corner).txt) $(VIEWS_TIMING_SCRIPTS)
 	@status=0; for corner in slow fast; do \
 	    python3 flow/compare_views_timing.py $$corner $(VIEWS_TIMING_DIR)/flat_$$corner.txt \
-	        $(VIEWS_TIMING_DIR)/view_$$corner.txt || status=1; \
+	        $(VIEWS_TIMING_DIR)/view_$$corner.txt $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || status=1; \
 	done; exit $$status
 
 # The writer's own view, before the derates go in, must fail the comparison
-# as optimistic at both corners.
-check_views_timing_faults: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/flat_$(corner).txt \
-        $(VIEWS_DIR)/raw/$(DESIGN)_$(corner).lib)
+# as optimistic at both corners, and a slow view whose clk tree arc is 10 ps
+# short must fail it on the insertion.
+check_views_timing_faults: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/view_$(corner).txt \
+        $(VIEWS_DIR)/raw/$(DESIGN)_$(corner).lib) $(VIEWS) tests/faults/views_fault.py
 	@for corner in slow fast; do \
 	    $(call views_timing_view,$$corner,$(VIEWS_DIR)/raw/$(DESIGN)_$$corner.lib,raw_$$corner); \
 	    log=$(VIEWS_TIMING_DIR)/raw_$$corner.compare.log; \
 	    if python3 flow/compare_views_timing.py $$corner $(VIEWS_TIMING_DIR)/flat_$$corner.txt \
-	            $(VIEWS_TIMING_DIR)/raw_$$corner.txt > $$log 2>&1; then \
+	            $(VIEWS_TIMING_DIR)/raw_$$corner.txt $(VIEWS_DIR)/raw/$(DESIGN)_$$corner.lib > $$log 2>&1; then \
 	        echo "views_raw_$$corner: the view without derates passed the comparison"; exit 1; \
 	    fi; \
 	    grep -q "ps optimistic" $$log || { echo "views_raw_$$corner: failed without 'ps optimistic', see $$log"; exit 1; }; \
 	    echo "views_raw_$$corner: fails as it should: $$(grep -m1 'ps optimistic' $$log)"; \
 	done
+	@out=$(BUILD)/checks/faults/views_tree_short; rm -rf $$out; \
+	python3 tests/faults/views_fault.py tree_short $(VIEWS) $$out || exit 1; \
+	if python3 flow/compare_views_timing.py slow $(VIEWS_TIMING_DIR)/flat_slow.txt \
+	        $(VIEWS_TIMING_DIR)/view_slow.txt $$out/slow.lib > $$out/compare.log 2>&1; then \
+	    echo "views_tree_short: a view with a short clock tree passed the comparison"; exit 1; \
+	fi; \
+	grep -q "insertion of clk" $$out/compare.log || { echo "views_tree_short: failed without 'insertion of clk', see $$out/compare.log"; exit 1; }; \
+	echo "views_tree_short: fails as it should: $$(grep -m1 'insertion of clk' $$out/compare.log)"; \
+	rm -rf $$out
 
 # The views against the final layout: size, pins, nothing in the notch, and
 # the fast view faster than the slow one on every clock arc.

@@ -2,7 +2,9 @@
 # corner (VIEWS_CORNER). Run once with VIEWS_SIDE=flat on the final database
 # and once with VIEWS_SIDE=view on the view in a wrapper; each writes, for
 # every port that the budgets below name, its worst setup and hold slack to
-# VIEWS_TABLE, and flow/compare_views_timing.py compares the two tables.
+# VIEWS_TABLE, and flow/compare_views_timing.py compares the two tables. The
+# flat side adds the clock-tree insertion of clk and hclk, which the script
+# compares with the view's clock-tree arcs.
 #
 # Both sides use the same plain budgets: each port is timed against the edge
 # of its clock at the block's clock port, with no external delay, so that a
@@ -102,6 +104,35 @@ if {$side eq "flat"} {
     read_spef $build/final_$corner.spef
     plain_budgets 1
     write_table
+
+    # The clock-tree insertion of clk and hclk without derates, latest and
+    # earliest rising arrival at their register and macro clock pins, from
+    # a sharp edge at the port, for the view's clock-tree arcs. tck is left
+    # out: its registers take both edges.
+    unset_timing_derate
+    set file [open $table_file a]
+    foreach clock {clk hclk} {
+        set latest ""
+        set earliest ""
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {$late eq "" || $early eq ""} {
+                fail "no rising arrival at [get_full_name $pin]"
+            }
+            if {$latest eq "" || $late > $latest} {
+                set latest $late
+            }
+            if {$earliest eq "" || $early < $earliest} {
+                set earliest $early
+            }
+        }
+        if {$latest eq ""} {
+            fail "no register clock pin on $clock"
+        }
+        puts $file [format "clock:%s %.2f %.2f" $clock $latest $earliest]
+    }
+    close $file
 
     # The wrapper for the view side: the block's signal ports, buses whole.
     set buses [dict create]

@@ -10,6 +10,8 @@ spoiled:
   notch_shape    the LEF has an M4 obstruction in the die's north-east
                  corner, where the notch is
   pin_dropped    the LEF lacks its first signal pin
+  tree_short     the slow view's latest insertion of clk (its
+                 max_clock_tree_path arc) is 10 ps short
 """
 
 import os
@@ -26,6 +28,17 @@ def main():
     with open(lef) as file:
         lef_text = file.read()
     shutil.copy(slow, os.path.join(out, "slow.lib"))
+    if fault == "tree_short":
+        with open(slow) as file:
+            slow_text = file.read()
+        arc = re.search(r'pin\("clk"\) \{.*?timing_sense : positive_unate;\s*timing_type : max_clock_tree_path;'
+                        r'\s*cell_rise\([^)]*\) \{\s*values\("([\d.]+)', slow_text, re.S)
+        if not arc:
+            sys.exit("views_fault: no max_clock_tree_path arc on clk in the slow view")
+        shorter = f"{float(arc.group(1)) - 10:.2f}"
+        slow_text = slow_text[:arc.start(1)] + shorter + slow_text[arc.end(1):]
+        with open(os.path.join(out, "slow.lib"), "w") as file:
+            file.write(slow_text)
     if fault == "fast_is_slow":
         with open(slow) as file:
             slow_text = file.read()
@@ -51,7 +64,7 @@ def main():
         if not pin:
             sys.exit("views_fault: the LEF has no PIN")
         lef_text = lef_text[:pin.start()] + lef_text[pin.end():]
-    elif fault != "fast_is_slow":
+    elif fault not in ("fast_is_slow", "tree_short"):
         sys.exit(f"views_fault: no fault {fault}")
     with open(os.path.join(out, "block.lef"), "w") as file:
         file.write(lef_text)
