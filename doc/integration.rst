@@ -43,17 +43,21 @@ them tighter there, never looser.
 
 The views hold the block's on-chip-variation derates (the constraints' 5% on
 cells and wires, and 10% on an SRAM macro's arc where a path passes one) in
-every arc, so the chip should not derate the block's arcs again. Its clock-tree arcs give the insertion of each clock, for
-balancing the chip's tree; time the chip with its clocks propagated into the
-block's clock pins. ``make check_views`` holds the views to the final layout
+every arc, so the chip should not derate the block's arcs again. Its clock-tree arcs give the insertion of each clock without
+derates, as a tree builder balances nominal delays: from a sharp edge at
+the pin, ``clk`` reaches its registers and macros in 250.5 to 297.7 ps at SS
+and 153.5 to 183.7 ps at FF, and ``hclk`` in 55.7 to 59.4 ps and 34.7 to 37.1
+ps. Time the chip with its clocks propagated into the block's clock pins. ``make check_views`` holds the views to the final layout
 (size, one pin for each port, nothing in the notch, every clock arc faster
 at FF than at SS), and ``make check_views_faults`` shows it failing on a fast
 view that is the slow one, an obstruction in the notch and a dropped pin.
 ``make check_views_timing`` times each view in a wrapper and the flat block
 with the same plain budgets (every port against its clock's edge at the
 block's clock pin) and compares the worst setup and hold slack of every
-port: in run record r10 the views were never optimistic and at most 0.59 ps
-pessimistic at SS and 0.33 ps at FF. It does not compare ``rst_n``,
+port, and the clock-tree arcs of ``clk`` and ``hclk`` with the flat block's
+insertion: in run record r10 the views were never optimistic, at most 0.59
+ps pessimistic at SS and 0.33 ps at FF, and their insertion equal to the
+flat block's to 0.01 ps. It does not compare ``rst_n``,
 ``trst_n``, ``scan_en``, ``scan_mode`` and ``scan_out``, which have no plain
 budget in functional mode.
 

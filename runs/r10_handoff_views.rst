@@ -1,8 +1,9 @@
 r10: hand-off views, the bench on the placed netlist, and sign-off of cf7360a
 =============================================================================
 
-This record covers the changes from 8bbc4fc to 9465809, the sign-off run of
-cf7360a, and the project's checks at 9465809 on that run's build. None of them changes the RTL, the constraints or the layout
+This record covers the changes from 8bbc4fc to 8f7f174, the sign-off run of
+cf7360a, and the project's checks at 9465809 and 8f7f174 on that run's
+build. None of them changes the RTL, the constraints or the layout
 scripts' path through r09's design: the run rebuilt the same layout.
 
 The bench on the placed netlist (0415a34)
@@ -133,8 +134,28 @@ slacks at each corner. ``make final_checks`` at 9465809 on this run's build
 way, and they fail as they should (12.53 ps optimistic at SS, 6.26 ps at
 FF, both at ``ahb_hrdata[0]`` setup). The comparison leaves out ``rst_n``,
 ``trst_n``, ``scan_en``, ``scan_mode`` and ``scan_out``, which have no plain
-budget in functional mode, and the views' clock-tree arcs, which no port
-slack uses.
+budget in functional mode.
+
+The views' clock-tree arcs, which no port slack uses, hold the insertion
+without derates. Since 8f7f174 the flat side also writes the latest and
+earliest rising arrival of ``clk`` and ``hclk`` at their register and macro
+clock pins, without derates and from a sharp edge, and the comparison holds
+the arcs to them within 1 ps. ``make final_checks`` at 8f7f174 on this run's
+build passed again, with the figures above and::
+
+    views_timing slow: clk max insertion flat 297.68 ps, view 297.68 ps
+    views_timing slow: clk min insertion flat 250.54 ps, view 250.54 ps
+    views_timing slow: hclk max insertion flat 59.40 ps, view 59.4 ps
+    views_timing slow: hclk min insertion flat 55.66 ps, view 55.66 ps
+    views_timing fast: clk max insertion flat 183.65 ps, view 183.65 ps
+    views_timing fast: clk min insertion flat 153.52 ps, view 153.52 ps
+    views_timing fast: hclk max insertion flat 37.08 ps, view 37.08 ps
+    views_timing fast: hclk min insertion flat 34.73 ps, view 34.73 ps
+
+A slow view with ``clk``'s latest insertion 10 ps short fails it. ``tck``
+is left out, since its registers take both edges. The clk insertion of the
+project's clock check, 323.8 ps, is larger because that check keeps the
+constraints' driving cell on the clock port.
 
 Not done here: the views were not read into a chip-level design, so no
 timing of the block as a part of a top was run.
