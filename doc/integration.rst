@@ -37,7 +37,13 @@ and the chip's placer has to be told that the panel-link block may stand in
 it. Each timing view was written in a session with only its own corner
 loaded, and without a driving cell on the ports, so its arcs start at the
 pin and the chip's own drivers count once. The views describe functional
-mode only; scan shift and BIST are timed inside the block by sign-off.
+mode only; scan shift and BIST are timed inside the block by sign-off, with
+``scan_in`` and ``scan_out`` given 2 ns of the 10 ns shift period outside
+the block, counted from the registers' mean clock arrival (the ``shift``
+SDC). No shift-mode view is written: by the sign-off command's notes on
+closing, OpenSTA passes no rising edge through a clock gate whose test
+enable is held at 1, as ``scan_en`` is in shift, so such a view could lose
+the registers behind the gates. A shift-mode view was not tried.
 Exceptions between the block's own clocks are not in the views, which makes
 them tighter there, never looser.
 
