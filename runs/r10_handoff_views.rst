@@ -157,5 +157,8 @@ is left out, since its registers take both edges. The clk insertion of the
 project's clock check, 323.8 ps, is larger because that check keeps the
 constraints' driving cell on the clock port.
 
+CI passed again from a clean clone of 5184845, after the views' changes:
+7 steps, 0 failed, in 8 minutes 29 seconds on 15 cores.
+
 Not done here: the views were not read into a chip-level design, so no
 timing of the block as a part of a top was run.
