@@ -2,7 +2,7 @@
 # stage and the layout pictures, after the placement stages of the Makefile
 
 .PHONY: cts route finish gds eco picture views check_views check_views_faults check_views_timing \
-    check_views_timing_faults
+    check_views_timing_faults check_views_route check_views_route_faults
 
 # The back end times every mode at both corners, so it reads the fast
 # libraries too.
@@ -49,9 +49,12 @@ VIEWS_INPUTS := $(BUILD)/final.odb flow/views.tcl flow/common.tcl $(SDC_ALL)
 $(VIEWS_DIR)/raw/$(DESIGN)_slow.lib: $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR)/raw
 	$(call run_layout,flow/views.tcl,6_views_slow,$(BACKEND_ENV) VIEWS_CORNER=slow VIEWS_OUT=$@ \
-	    VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef)
+	    VIEWS_LEF=$(VIEWS_DIR)/raw/$(DESIGN).lef)
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/raw/$(DESIGN)_slow.lib ;
+$(VIEWS_DIR)/raw/$(DESIGN).lef: $(VIEWS_DIR)/raw/$(DESIGN)_slow.lib ;
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/raw/$(DESIGN).lef $(BUILD)/final.def flow/views_lef_notch.py flow/check_views.py
+	python3 flow/views_lef_notch.py $(BUILD)/final.def $< $@
 
 $(VIEWS_DIR)/raw/$(DESIGN)_fast.lib: $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR)/raw
@@ -63,6 +66,23 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/raw/$(DESIGN)_%.lib flow/views_derate
 VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
 
 views: $(VIEWS)
+
+# The abstract in a test top: a buffer on each signal pin, placed and
+# routed round the block; every net must route with no marker. A fault:
+# the same abstract written with the writer's default bloat must fail.
+check_views_route: $(VIEWS_DIR)/$(DESIGN).lef flow/views_top.tcl
+	$(call run_layout,flow/views_top.tcl,views_top,VIEWS_LEF=$< VIEWS_TOP_DRC=$(BUILD)/checks/views_top_drc.rpt)
+	@grep "^FIGURE\|^views_top" $(BUILD)/logs/views_top.log
+
+check_views_route_faults: $(BUILD)/final.odb flow/views_top.tcl tests/faults/views_lef_bloated.tcl
+	@out=$(BUILD)/checks/faults/views_lef_bloated; rm -rf $$out; mkdir -p $$out; \
+	$(call layout_check,tests/faults/views_lef_bloated.tcl,$$out/write.log,FAULT_LEF_OUT=$$out/raw.lef) \
+	    || { echo "views_lef_bloated: the abstract could not be written, see $$out/write.log"; exit 1; }; \
+	if $(call layout_check,flow/views_top.tcl,$$out/route.log,VIEWS_LEF=$$out/raw.lef VIEWS_TOP_DRC=$$out/drc.rpt); then \
+	    echo "views_lef_bloated: the bloated abstract routed clean"; exit 1; \
+	fi; \
+	grep -q "markers, see" $$out/route.log || { echo "views_lef_bloated: failed without 'markers, see', see $$out/route.log"; exit 1; }; \
+	echo "views_lef_bloated: fails as it should: $$(grep -m1 'markers, see' $$out/route.log)"
 
 # Port slacks of each view in a wrapper against the flat block's, with the
 # same plain budgets, at each corner; flow/check_views_timing.tcl says how.

@@ -50,12 +50,17 @@ puts "views: wrote $out"
 # The abstract's size is the die's box. Around an L-shaped die the writer
 # blocks every layer outside the die, the notch too, which belongs to the
 # chip; so the die is taken as its box for the abstract alone (this session
-# writes no database). The notch holds no cell, wire or pin of the block.
+# writes no database), and flow/views_lef_notch.py then cuts the notch out of
+# the obstructions. Within 2 um of the edge the abstract keeps the layout's
+# own shapes, unbloated, and inside that it closes each busy layer whole:
+# with the writer's default bloat, the obstruction round a pin covered its
+# neighbours' spacing, and a test top's router left a marker at one pin
+# (run record r10).
 if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF) ne ""} {
     set block [ord::get_db_block]
     set box [$block getDieArea]
     $block setDieArea [odb::Rect x [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    write_abstract_lef $::env(VIEWS_LEF).tmp
+    write_abstract_lef -bloat_factor 1 -edge_detail 2 $::env(VIEWS_LEF).tmp
     file rename -force $::env(VIEWS_LEF).tmp $::env(VIEWS_LEF)
     puts "views: wrote $::env(VIEWS_LEF)"
 }
