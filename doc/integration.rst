@@ -17,8 +17,9 @@ file                               what it is
 ``final.gds``                      the layout; the 12 SRAM macros stay black
                                    boxes, since the kit's macros have no layout
 ``handoff/musanze_enc.lef``        the LEF abstract: pins on M4 and M5 at the
-                                   edges, VDD and VSS on M9, obstructions over
-                                   the block's own shapes
+                                   edges, VDD and VSS on M9; within 2 um of the
+                                   edge the layout's own shapes, inside that
+                                   M1 to M7 closed whole, M8 and M9 as drawn
 ``handoff/musanze_enc_slow.lib``   timing view of functional mode at SS (0.63
                                    V, 100 C) on the extracted wires
 ``handoff/musanze_enc_fast.lib``   the same at FF (0.77 V, 0 C)
@@ -57,6 +58,11 @@ ps. Time the chip with its clocks propagated into the block's clock pins. ``make
 (size, one pin for each port, nothing in the notch, every clock arc faster
 at FF than at SS), and ``make check_views_faults`` shows it failing on a fast
 view that is the slow one, an obstruction in the notch and a dropped pin.
+``make check_views_route`` places the block from its abstract in a test top
+with a buffer on each of its 264 signal pins, and routes them on M2 to M7:
+in run record r10 every net routed with no marker, where the writer's
+default abstract, whose obstructions cover the pins' neighbours, left one
+(``make check_views_route_faults``).
 ``make check_views_timing`` times each view in a wrapper and the flat block
 with the same plain budgets (every port against its clock's edge at the
 block's clock pin) and compares the worst setup and hold slack of every

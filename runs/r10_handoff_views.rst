@@ -1,9 +1,9 @@
 r10: hand-off views, the bench on the placed netlist, and sign-off of cf7360a
 =============================================================================
 
-This record covers the changes from 8bbc4fc to 8f7f174, the sign-off run of
-cf7360a, and the project's checks at 9465809 and 8f7f174 on that run's
-build. None of them changes the RTL, the constraints or the layout
+This record covers the changes from 8bbc4fc to 1b6ee4d, the sign-off run of
+cf7360a, and the project's checks at 9465809, 8f7f174 and 1b6ee4d on that
+run's build. None of them changes the RTL, the constraints or the layout
 scripts' path through r09's design: the run rebuilt the same layout.
 
 The bench on the placed netlist (0415a34)
@@ -156,6 +156,31 @@ A slow view with ``clk``'s latest insertion 10 ps short fails it. ``tck``
 is left out, since its registers take both edges. The clk insertion of the
 project's clock check, 323.8 ps, is larger because that check keeps the
 constraints' driving cell on the clock port.
+
+The abstract in a test top (bc440ac)
+------------------------------------
+
+A test top places the block from its abstract, puts a buffer on each of its
+264 signal pins, and places and routes them on M2 to M7. With the abstract
+written with the writer's default bloat, every net routed but one spacing
+marker stayed at ``ahb_hsize[0]``: the M5 obstruction there ran from 69.504
+to 73.368 um along the edge, over the pin itself. Written with the layout's
+own shapes unbloated within 2 um of the edge and each busy layer closed
+whole inside that, the abstract has 1,032 shapes in place of 51,439 and
+routed with no marker, at 1 and 8 threads alike; the closed layers are cut
+back out of the notch (13 obstructions). ``make final_checks`` at 1b6ee4d on
+this run's build passed again, with the figures above and::
+
+    FIGURE views_lef_pins 266
+    FIGURE views_lef_shapes 1032
+    FIGURE views_lef_shapes_in_notch 0
+    FIGURE views_top_pins 264
+    FIGURE views_top_unrouted_nets 0
+    FIGURE views_top_route_markers 0
+
+and ``make check_views_route_faults`` saw the default-bloat abstract fail
+with its one marker. The test top has no power grid and no timing; it
+shows that a router reaches every pin of the abstract, nothing more.
 
 CI passed again from a clean clone of 5184845, after the views' changes:
 7 steps, 0 failed, in 8 minutes 29 seconds on 15 cores.
