@@ -71,6 +71,7 @@ views: $(VIEWS)
 # routed round the block; every net must route with no marker. A fault:
 # the same abstract written with the writer's default bloat must fail.
 check_views_route: $(VIEWS_DIR)/$(DESIGN).lef flow/views_top.tcl
+	@mkdir -p $(BUILD)/checks
 	$(call run_layout,flow/views_top.tcl,views_top,VIEWS_LEF=$< VIEWS_TOP_DRC=$(BUILD)/checks/views_top_drc.rpt)
 	@grep "^FIGURE\|^views_top" $(BUILD)/logs/views_top.log
 
