@@ -185,5 +185,8 @@ shows that a router reaches every pin of the abstract, nothing more.
 CI passed again from a clean clone of 5184845, after the views' changes:
 7 steps, 0 failed, in 8 minutes 29 seconds on 15 cores.
 
+CI passed again from a clean clone of 712092b, after the abstract's
+change: 7 steps, 0 failed, in 8 minutes 22 seconds on 15 cores.
+
 Not done here: the views were not read into a chip-level design, so no
 timing of the block as a part of a top was run.
