@@ -111,7 +111,7 @@ something is linked from its row.
      - none after three relief rounds (trials 1 to 224 tracks)
      - 0 (router and sign-off)
    * - :doc:`r10_handoff_views`
-     - cf7360a
+     - cf7360a, 26969d2
      - GDS, SIGNOFF PASS, hand-off views
      - 79,732
      - 12,655

@@ -1,9 +1,9 @@
 r10: hand-off views, the bench on the placed netlist, and sign-off of cf7360a
 =============================================================================
 
-This record covers the changes from 8bbc4fc to 1b6ee4d, the sign-off run of
-cf7360a, and the project's checks at 9465809, 8f7f174 and 1b6ee4d on that
-run's build. None of them changes the RTL, the constraints or the layout
+This record covers the changes from 8bbc4fc to 26969d2, the sign-off runs of
+cf7360a and 26969d2, and the project's checks at 9465809, 8f7f174 and
+1b6ee4d on the first run's build. None of them changes the RTL, the constraints or the layout
 scripts' path through r09's design: the run rebuilt the same layout.
 
 The bench on the placed netlist (0415a34)
@@ -187,6 +187,19 @@ CI passed again from a clean clone of 5184845, after the views' changes:
 
 CI passed again from a clean clone of 712092b, after the abstract's
 change: 7 steps, 0 failed, in 8 minutes 22 seconds on 15 cores.
+
+Sign-off of 26969d2
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran again from a clean checkout of
+26969d2, into an empty build folder at 8 threads and 4 sign-off jobs: 48
+minutes 12 seconds. The global-route stage took the same three relief
+rounds, the final DEF equals cf7360a's byte for byte, sign-off ended with
+``SIGNOFF PASS musanze_enc: 28 passed`` and rewrote ``runs/signoff.csv``
+with the same content, and every project check after it passed with the
+figures above: the chains, shift, reset and BIST simulations, the layout
+figures, ``check_views``, ``check_views_timing`` and ``check_views_route``,
+and each of their faults failed as it should.
 
 Not done here: the views were not read into a chip-level design, so no
 timing of the block as a part of a top was run.
