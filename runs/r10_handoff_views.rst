@@ -201,5 +201,14 @@ figures above: the chains, shift, reset and BIST simulations, the layout
 figures, ``check_views``, ``check_views_timing`` and ``check_views_route``,
 and each of their faults failed as it should.
 
+The 'tool:' row tried again
+---------------------------
+
+``make equiv_faults_cache_read`` ran again at 2c5bcd5 on the same layout,
+with the same versions of the tools, at 7 threads: the equivalence job
+again ended without an answer (exit 2 after 596 s), its diagnosis reading
+that runs made paired registers differ but no port showed it. The row of
+``signoff/pending`` stays.
+
 Not done here: the views were not read into a chip-level design, so no
 timing of the block as a part of a top was run.
