@@ -206,8 +206,7 @@ The 'tool:' row tried again
 
 ``make equiv_faults_cache_read`` ran again at 2c5bcd5 on the same layout,
 with the same versions of the tools, at 7 threads: the equivalence job
-again ended without an answer (exit 2 after 596 s), its diagnosis reading
-that runs made paired registers differ but no port showed it. The row of
+again ended without an answer (exit 2 after 596 s). The row of
 ``signoff/pending`` stays.
 
 Not done here: the views were not read into a chip-level design, so no
