@@ -60,10 +60,20 @@ $(VIEWS_DIR)/raw/$(DESIGN)_fast.lib: $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR)/raw
 	$(call run_layout,flow/views.tcl,6_views_fast,$(BACKEND_ENV) VIEWS_CORNER=fast VIEWS_OUT=$@)
 
+# Shift mode at each corner, with scan_en left free (flow/views.tcl says why).
+$(VIEWS_DIR)/raw/$(DESIGN)_shift_%.lib: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)/raw
+	$(call run_layout,flow/views.tcl,6_views_shift_$*,$(BACKEND_ENV) VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_OUT=$@)
+
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/raw/$(DESIGN)_%.lib flow/views_derate.py constraints/common.sdc
 	python3 flow/views_derate.py constraints/common.sdc $< $@
 
-VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+VIEWS_FUNC := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+VIEWS_SHIFT := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_shift_slow.lib $(VIEWS_DIR)/$(DESIGN)_shift_fast.lib
+VIEWS := $(VIEWS_FUNC) $(VIEWS_DIR)/$(DESIGN)_shift_slow.lib $(VIEWS_DIR)/$(DESIGN)_shift_fast.lib
+
+# the writer's shift views are kept for the fault checks below
+.SECONDARY: $(VIEWS_DIR)/raw/$(DESIGN)_shift_slow.lib $(VIEWS_DIR)/raw/$(DESIGN)_shift_fast.lib
 
 views: $(VIEWS)
 
@@ -91,44 +101,77 @@ VIEWS_TIMING_DIR := $(BUILD)/checks/views
 VIEWS_TIMING_SCRIPTS := flow/check_views_timing.tcl flow/compare_views_timing.py flow/check_views.py \
     flow/common.tcl
 
-# $(1) corner, $(2) view, $(3) name of the view's table and log
+# Each view has a tag: its corner for the functional views, shift_CORNER
+# for the shift views.
+VIEWS_TAGS := slow fast shift_slow shift_fast
+views_mode = $(if $(filter shift_%,$(1)),shift,func)
+views_corner = $(patsubst shift_%,%,$(1))
+
+# $(1) tag, $(2) view, $(3) name of the view's table and log
 define views_timing_view
-	$(call run_layout,flow/check_views_timing.tcl,views_timing_$(3),$(BACKEND_ENV) VIEWS_CORNER=$(1) \
+	$(call run_layout,flow/check_views_timing.tcl,views_timing_$(3),$(BACKEND_ENV) \
+	    VIEWS_MODE=$(call views_mode,$(1)) VIEWS_CORNER=$(call views_corner,$(1)) \
 	    VIEWS_SIDE=view VIEWS_LIB=$(2) VIEWS_TABLE=$(VIEWS_TIMING_DIR)/$(3).txt \
 	    VIEWS_WRAPPER=$(VIEWS_TIMING_DIR)/views_top_$(1).v)
 endef
 
-$(VIEWS_TIMING_DIR)/flat_%.txt: $(BUILD)/final.odb $(BUILD)/final_%.spef $(VIEWS_TIMING_SCRIPTS) $(SDC_ALL)
+# $(1) tag
+define views_timing_rules
+$(VIEWS_TIMING_DIR)/flat_$(1).txt: $(BUILD)/final.odb $(BUILD)/final_$(call views_corner,$(1)).spef \
+        $(VIEWS_TIMING_SCRIPTS) $(SDC_ALL)
 	@mkdir -p $(VIEWS_TIMING_DIR)
-	$(call run_layout,flow/check_views_timing.tcl,views_timing_flat_$*,$(BACKEND_ENV) VIEWS_CORNER=$* \
-	    VIEWS_SIDE=flat VIEWS_TABLE=$@ VIEWS_WRAPPER=$(VIEWS_TIMING_DIR)/views_top_$*.v)
+	$$(call run_layout,flow/check_views_timing.tcl,views_timing_flat_$(1),$$(BACKEND_ENV) \
+	    VIEWS_MODE=$(call views_mode,$(1)) VIEWS_CORNER=$(call views_corner,$(1)) \
+	    VIEWS_SIDE=flat VIEWS_TABLE=$$@ VIEWS_WRAPPER=$(VIEWS_TIMING_DIR)/views_top_$(1).v)
 
-$(VIEWS_TIMING_DIR)/view_%.txt: $(VIEWS_TIMING_DIR)/flat_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib
-	$(call views_timing_view,$*,$(VIEWS_DIR)/$(DESIGN)_$*.lib,view_$*)
+$(VIEWS_TIMING_DIR)/view_$(1).txt: $(VIEWS_TIMING_DIR)/flat_$(1).txt $(VIEWS_DIR)/$(DESIGN)_$(1).lib
+	$$(call views_timing_view,$(1),$(VIEWS_DIR)/$(DESIGN)_$(1).lib,view_$(1))
+endef
+$(foreach tag,$(VIEWS_TAGS),$(eval $(call views_timing_rules,$(tag))))
 
-check_views_timing: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/view_$(corner).txt) $(VIEWS_TIMING_SCRIPTS)
-	@status=0; for corner in slow fast; do \
-	    python3 flow/compare_views_timing.py $$corner $(VIEWS_TIMING_DIR)/flat_$$corner.txt \
-	        $(VIEWS_TIMING_DIR)/view_$$corner.txt $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || status=1; \
+check_views_timing: $(foreach tag,$(VIEWS_TAGS),$(VIEWS_TIMING_DIR)/view_$(tag).txt) $(VIEWS_TIMING_SCRIPTS)
+	@status=0; for tag in $(VIEWS_TAGS); do \
+	    python3 flow/compare_views_timing.py $$tag $(VIEWS_TIMING_DIR)/flat_$$tag.txt \
+	        $(VIEWS_TIMING_DIR)/view_$$tag.txt $(VIEWS_DIR)/$(DESIGN)_$$tag.lib || status=1; \
 	done; exit $$status
 
-# The writer's own view, before the derates go in, must fail the comparison
-# as optimistic at both corners, and a slow view whose clk tree arc is 10 ps
-# short must fail it on the insertion.
-check_views_timing_faults: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/view_$(corner).txt \
-        $(VIEWS_DIR)/raw/$(DESIGN)_$(corner).lib) $(VIEWS) tests/faults/views_fault.py
-	@for corner in slow fast; do \
-	    $(call views_timing_view,$$corner,$(VIEWS_DIR)/raw/$(DESIGN)_$$corner.lib,raw_$$corner); \
-	    log=$(VIEWS_TIMING_DIR)/raw_$$corner.compare.log; \
-	    if python3 flow/compare_views_timing.py $$corner $(VIEWS_TIMING_DIR)/flat_$$corner.txt \
-	            $(VIEWS_TIMING_DIR)/raw_$$corner.txt $(VIEWS_DIR)/raw/$(DESIGN)_$$corner.lib > $$log 2>&1; then \
-	        echo "views_raw_$$corner: the view without derates passed the comparison"; exit 1; \
+# The writer's own views, before the derates go in, must fail the
+# comparison as optimistic, each of them; a shift view written with scan_en
+# held at 1, as the sign-off constraints hold it, must fail it for want of
+# scan_en's arcs; and a slow view whose clk tree arc is 10 ps short must fail
+# it on the insertion.
+check_views_timing_faults: $(foreach tag,$(VIEWS_TAGS),$(VIEWS_TIMING_DIR)/view_$(tag).txt \
+        $(VIEWS_DIR)/raw/$(DESIGN)_$(tag).lib) $(VIEWS) tests/faults/views_fault.py \
+        tests/faults/views_shift_held.tcl
+	@for tag in $(VIEWS_TAGS); do \
+	    mode=$$(echo $$tag | sed -n 's/^shift_.*/shift/p'); mode=$${mode:-func}; corner=$${tag#shift_}; \
+	    $(call run_layout,flow/check_views_timing.tcl,views_timing_raw_$$tag,$(BACKEND_ENV) \
+	        VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SIDE=view \
+	        VIEWS_LIB=$(VIEWS_DIR)/raw/$(DESIGN)_$$tag.lib VIEWS_TABLE=$(VIEWS_TIMING_DIR)/raw_$$tag.txt \
+	        VIEWS_WRAPPER=$(VIEWS_TIMING_DIR)/views_top_$$tag.v); \
+	    log=$(VIEWS_TIMING_DIR)/raw_$$tag.compare.log; \
+	    if python3 flow/compare_views_timing.py $$tag $(VIEWS_TIMING_DIR)/flat_$$tag.txt \
+	            $(VIEWS_TIMING_DIR)/raw_$$tag.txt $(VIEWS_DIR)/raw/$(DESIGN)_$$tag.lib > $$log 2>&1; then \
+	        echo "views_raw_$$tag: the view without derates passed the comparison"; exit 1; \
 	    fi; \
-	    grep -q "ps optimistic" $$log || { echo "views_raw_$$corner: failed without 'ps optimistic', see $$log"; exit 1; }; \
-	    echo "views_raw_$$corner: fails as it should: $$(grep -m1 'ps optimistic' $$log)"; \
+	    grep -q "ps optimistic" $$log || { echo "views_raw_$$tag: failed without 'ps optimistic', see $$log"; exit 1; }; \
+	    echo "views_raw_$$tag: fails as it should: $$(grep -m1 'ps optimistic' $$log)"; \
 	done
+	@out=$(BUILD)/checks/faults/views_shift_held; rm -rf $$out; mkdir -p $$out; \
+	$(call layout_check,tests/faults/views_shift_held.tcl,$$out/write.log,$(BACKEND_ENV) FAULT_LIB_OUT=$$out/held.lib) \
+	    || { echo "views_shift_held: the view could not be written, see $$out/write.log"; exit 1; }; \
+	$(call layout_check,flow/check_views_timing.tcl,$$out/view.log,$(BACKEND_ENV) VIEWS_MODE=shift \
+	    VIEWS_CORNER=slow VIEWS_SIDE=view VIEWS_LIB=$$out/held.lib VIEWS_TABLE=$$out/held.txt \
+	    VIEWS_WRAPPER=$(VIEWS_TIMING_DIR)/views_top_shift_slow.v) \
+	    || { echo "views_shift_held: the view could not be timed, see $$out/view.log"; exit 1; }; \
+	if python3 flow/compare_views_timing.py shift_slow $(VIEWS_TIMING_DIR)/flat_shift_slow.txt \
+	        $$out/held.txt $$out/held.lib > $$out/compare.log 2>&1; then \
+	    echo "views_shift_held: a shift view with scan_en held passed the comparison"; exit 1; \
+	fi; \
+	grep -q "at scan_en: flat" $$out/compare.log || { echo "views_shift_held: failed without 'at scan_en: flat', see $$out/compare.log"; exit 1; }; \
+	echo "views_shift_held: fails as it should: $$(grep -m1 'at scan_en: flat' $$out/compare.log)"
 	@out=$(BUILD)/checks/faults/views_tree_short; rm -rf $$out; \
-	python3 tests/faults/views_fault.py tree_short $(VIEWS) $$out || exit 1; \
+	python3 tests/faults/views_fault.py tree_short $(VIEWS_FUNC) $$out || exit 1; \
 	if python3 flow/compare_views_timing.py slow $(VIEWS_TIMING_DIR)/flat_slow.txt \
 	        $(VIEWS_TIMING_DIR)/view_slow.txt $$out/slow.lib > $$out/compare.log 2>&1; then \
 	    echo "views_tree_short: a view with a short clock tree passed the comparison"; exit 1; \
@@ -140,8 +183,10 @@ check_views_timing_faults: $(foreach corner,slow fast,$(VIEWS_TIMING_DIR)/view_$
 # The views against the final layout: size, pins, nothing in the notch, and
 # the fast view faster than the slow one on every clock arc.
 check_views: $(VIEWS) $(BUILD)/final.def flow/check_views.py
-	python3 flow/check_views.py $(DESIGN) $(BUILD)/final.def $(VIEWS) > $(BUILD)/logs/check_views.log 2>&1; \
+	python3 flow/check_views.py $(DESIGN) $(BUILD)/final.def $(VIEWS_FUNC) > $(BUILD)/logs/check_views.log 2>&1; \
 	    status=$$?; cat $(BUILD)/logs/check_views.log; exit $$status
+	python3 flow/check_views.py $(DESIGN) $(BUILD)/final.def $(VIEWS_SHIFT) > $(BUILD)/logs/check_views_shift.log 2>&1; \
+	    status=$$?; cat $(BUILD)/logs/check_views_shift.log; exit $$status
 
 # Each spoiled copy of the views must fail the check with its message:
 # fault:message, with + for a space.
@@ -152,7 +197,7 @@ check_views_faults: $(VIEWS) $(BUILD)/final.def flow/check_views.py tests/faults
 	@for entry in $(VIEWS_FAULTS); do \
 	    fault=$${entry%%:*}; expect=$$(echo $${entry#*:} | tr + ' '); \
 	    out=$(BUILD)/checks/faults/views_$$fault; rm -rf $$out; \
-	    python3 tests/faults/views_fault.py $$fault $(VIEWS) $$out || exit 1; \
+	    python3 tests/faults/views_fault.py $$fault $(VIEWS_FUNC) $$out || exit 1; \
 	    if python3 flow/check_views.py $(DESIGN) $(BUILD)/final.def $$out/block.lef $$out/slow.lib $$out/fast.lib \
 	            > $$out/check.log 2>&1; then \
 	        echo "views_$$fault: check_views passed on spoiled views"; exit 1; \

@@ -1,5 +1,5 @@
-# Boundary timing of the hand-off Liberty view against the flat block, at one
-# corner (VIEWS_CORNER). Run once with VIEWS_SIDE=flat on the final database
+# Boundary timing of the hand-off Liberty view of one mode (VIEWS_MODE, func
+# or shift) against the flat block, at one corner (VIEWS_CORNER). Run once with VIEWS_SIDE=flat on the final database
 # and once with VIEWS_SIDE=view on the view in a wrapper; each writes, for
 # every port that the budgets below name, its worst setup and hold slack to
 # VIEWS_TABLE, and flow/compare_views_timing.py compares the two tables. The
@@ -9,9 +9,9 @@
 # Both sides use the same plain budgets: each port is timed against the edge
 # of its clock at the block's clock port, with no external delay, so that a
 # chip clocking the block at its ports sees what the flat block sees. The
-# flat side keeps everything else of the functional constraints (case
-# analysis, derates, exceptions) and, as the view was written, no driving
-# cell. The view side has the clocks propagated from the wrapper's ports,
+# flat side keeps everything else of the mode's constraints (case analysis,
+# derates, exceptions) and, as the view was written, no driving cell and in
+# shift no case analysis on scan_en. The view side has the clocks propagated from the wrapper's ports,
 # so that the view's clock-tree arcs give the block's insertion, and no
 # derates, since its arcs were written with them.
 source flow/common.tcl
@@ -20,19 +20,40 @@ set corner $::env(VIEWS_CORNER)
 set side $::env(VIEWS_SIDE)
 set table_file $::env(VIEWS_TABLE)
 set wrapper_file $::env(VIEWS_WRAPPER)
-
-# clock, period in ps, ports timed against it
-set budgets {
-    clk 1111 {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser s_axis_pix_tready
-              m_axis_enc_tready m_axis_enc_tdata[*] m_axis_enc_tvalid m_axis_enc_tlast scan_in[*]}
-    hclk 2500 {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
-               ahb_hreadyout ahb_hrdata[*] ahb_hresp}
-    tck 20000 {tms tdi tdo}
+set mode func
+if {[info exists ::env(VIEWS_MODE)] && $::env(VIEWS_MODE) ne ""} {
+    set mode $::env(VIEWS_MODE)
 }
+
+# clock, period in ps, ports timed against it, for each mode. In shift the
+# scan ports and scan_en are timed, with scan_en free as the view was
+# written; clk and hclk come from one tester clock, so a chain that starts
+# or ends on hclk is timed against clk.
+set mode_budgets {
+    func {
+        clk 1111 {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser s_axis_pix_tready
+                  m_axis_enc_tready m_axis_enc_tdata[*] m_axis_enc_tvalid m_axis_enc_tlast scan_in[*]}
+        hclk 2500 {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
+                   ahb_hreadyout ahb_hrdata[*] ahb_hresp}
+        tck 20000 {tms tdi tdo}
+    }
+    shift {
+        clk 10000 {scan_in[*] scan_en scan_out[*]}
+        hclk 10000 {}
+        tck 20000 {}
+    }
+}
+if {![dict exists $mode_budgets $mode]} {
+    fail "no budgets for mode $mode: func or shift"
+}
+set budgets [dict get $mode_budgets $mode]
 
 proc plain_budgets {replace} {
     global budgets
     foreach {clock period patterns} $budgets {
+        if {$patterns eq ""} {
+            continue
+        }
         foreach port [get_ports $patterns] {
             if {[get_property $port direction] eq "input"} {
                 if {$replace} {
@@ -76,6 +97,9 @@ proc write_table {} {
     puts $file "# port setup_ps hold_ps"
     set count 0
     foreach {clock period patterns} $budgets {
+        if {$patterns eq ""} {
+            continue
+        }
         foreach port [get_ports $patterns] {
             puts $file "[get_full_name $port] [port_slack $port max] [port_slack $port min]"
             incr count
@@ -97,9 +121,24 @@ if {$side eq "flat"} {
     set ::clock_tree_built 1
     rename set_driving_cell views_set_driving_cell
     proc set_driving_cell {args} {}
-    read_sdc constraints/func.sdc
+    rename set_case_analysis views_set_case_analysis
+    proc set_case_analysis {args} {
+        if {$::mode eq "shift" && [llength $args] == 2
+                && [lsort [lmap port [lindex $args 1] {get_full_name $port}]] eq {scan_en}} {
+            incr ::views_cases_left
+            return
+        }
+        views_set_case_analysis {*}$args
+    }
+    set ::views_cases_left 0
+    read_sdc constraints/$mode.sdc
     rename set_driving_cell {}
     rename views_set_driving_cell set_driving_cell
+    rename set_case_analysis {}
+    rename views_set_case_analysis set_case_analysis
+    if {$mode eq "shift" && $::views_cases_left != 1} {
+        fail "the shift constraints held scan_en $::views_cases_left times, not once"
+    }
     set_propagated_clock [all_clocks]
     read_spef $build/final_$corner.spef
     plain_budgets 1
