@@ -1,8 +1,8 @@
 # Clock trees, routing, fill and the hand-off views, the GDS, the ECO
 # stage and the layout pictures, after the placement stages of the Makefile
 
-.PHONY: cts route finish gds eco picture views check_views check_views_faults check_views_timing \
-    check_views_timing_faults check_views_route check_views_route_faults
+.PHONY: cts route finish gds eco picture views check_views check_views_faults check_views_timing chip_top \
+    check_views_timing_faults check_views_route check_views_route_faults check_chip_top check_chip_top_faults
 
 # The back end times every mode at both corners, so it reads the fast
 # libraries too.
@@ -252,3 +252,71 @@ doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 	$(call draw_picture,$<,$@)
 
 picture: doc/layout_placed.png doc/layout.png
+
+# A test chip top round the block, built from its abstract and functional
+# views (flow/chip_top.tcl says how), then timed at each corner by the views
+# and by the block's own netlist and parasitics, flip-flop by flip-flop of
+# the top (flow/chip_top_timing.tcl, flow/compare_chip_top.py).
+CHIP_DIR := $(BUILD)/chip_top
+CHIP_SCRIPTS := flow/chip_top.tcl flow/chip_top_common.tcl flow/common.tcl flow/settings/cts.tcl \
+    flow/settings/route.tcl
+
+$(CHIP_DIR)/chip_top.spef: $(VIEWS) $(CHIP_SCRIPTS)
+	@mkdir -p $(CHIP_DIR)
+	$(call run_layout,flow/chip_top.tcl,chip_top,$(BACKEND_ENV) CHIP_DIR=$(CHIP_DIR) CHIP_VIEWS=$(VIEWS_DIR))
+	@grep "^FIGURE\|^chip_top" $(BUILD)/logs/chip_top.log
+
+$(CHIP_DIR)/chip_top.v $(CHIP_DIR)/chip_top.def: $(CHIP_DIR)/chip_top.spef ;
+
+chip_top: $(CHIP_DIR)/chip_top.spef
+
+# $(1) side, $(2) tag, $(3) view's Liberty (view side), $(4) table name
+define chip_timing
+	$(call run_layout,flow/chip_top_timing.tcl,chip_top_$(4),$(BACKEND_ENV) CHIP_DIR=$(CHIP_DIR) \
+	    CHIP_SIDE=$(1) CHIP_MODE=$(call views_mode,$(2)) CHIP_CORNER=$(call views_corner,$(2)) \
+	    CHIP_VIEW_LIB=$(3) CHIP_TABLE=$(CHIP_DIR)/$(4).txt)
+endef
+
+# $(1) tag
+define chip_timing_rules
+$(CHIP_DIR)/flat_$(1).txt: $(CHIP_DIR)/chip_top.spef $(BUILD)/final.v $(BUILD)/final_$(call views_corner,$(1)).spef \
+        flow/chip_top_timing.tcl flow/chip_top_common.tcl
+	$$(call chip_timing,flat,$(1),,flat_$(1))
+
+$(CHIP_DIR)/view_$(1).txt: $(CHIP_DIR)/chip_top.spef $(VIEWS_DIR)/$(DESIGN)_$(1).lib flow/chip_top_timing.tcl \
+        flow/chip_top_common.tcl
+	$$(call chip_timing,view,$(1),$(VIEWS_DIR)/$(DESIGN)_$(1).lib,view_$(1))
+endef
+$(foreach tag,$(VIEWS_TAGS),$(eval $(call chip_timing_rules,$(tag))))
+
+check_chip_top: $(foreach side,flat view,$(foreach tag,$(VIEWS_TAGS),$(CHIP_DIR)/$(side)_$(tag).txt)) \
+        flow/compare_chip_top.py
+	@grep -h "^FIGURE" $(BUILD)/logs/chip_top.log $(foreach side,flat view,$(foreach tag,$(VIEWS_TAGS), \
+	    $(BUILD)/logs/chip_top_$(side)_$(tag).log))
+	@status=0; for tag in $(VIEWS_TAGS); do \
+	    python3 flow/compare_chip_top.py $$tag $(CHIP_DIR)/flat_$$tag.txt $(CHIP_DIR)/view_$$tag.txt \
+	        || status=1; \
+	done; exit $$status
+
+# The top must fail the comparison when timed by a spoiled view: by the
+# writer's own views, without the derates in their clock-to-output arcs, at
+# each corner, and at the fast corner by a fast view that is the slow one,
+# as when a view is written with both corners loaded.
+check_chip_top_faults: $(foreach corner,slow fast,$(CHIP_DIR)/flat_$(corner).txt \
+        $(VIEWS_DIR)/raw/$(DESIGN)_$(corner).lib) $(VIEWS_FUNC) flow/compare_chip_top.py tests/faults/views_fault.py
+	@out=$(BUILD)/checks/faults/chip_top; rm -rf $$out; mkdir -p $$out; \
+	python3 tests/faults/views_fault.py fast_is_slow $(VIEWS_FUNC) $$out/fast_is_slow > /dev/null || exit 1; \
+	for entry in raw_slow:slow:$(VIEWS_DIR)/raw/$(DESIGN)_slow.lib raw_fast:fast:$(VIEWS_DIR)/raw/$(DESIGN)_fast.lib \
+	        fast_is_slow:fast:$$out/fast_is_slow/fast.lib; do \
+	    name=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; lib=$${rest#*:}; \
+	    $(call layout_check,flow/chip_top_timing.tcl,$$out/$$name.log,$(BACKEND_ENV) CHIP_DIR=$(CHIP_DIR) \
+	        CHIP_SIDE=view CHIP_MODE=func CHIP_CORNER=$$corner CHIP_VIEW_LIB=$$lib CHIP_TABLE=$$out/$$name.txt) \
+	        || { echo "chip_top_$$name: the top could not be timed, see $$out/$$name.log"; exit 1; }; \
+	    if python3 flow/compare_chip_top.py $$corner $(CHIP_DIR)/flat_$$corner.txt $$out/$$name.txt \
+	            > $$out/$$name.compare.log 2>&1; then \
+	        echo "chip_top_$$name: the spoiled view passed the comparison"; exit 1; \
+	    fi; \
+	    grep -q "ps optimistic" $$out/$$name.compare.log \
+	        || { echo "chip_top_$$name: failed without 'ps optimistic', see $$out/$$name.compare.log"; exit 1; }; \
+	    echo "chip_top_$$name: fails as it should: $$(grep -m1 'ps optimistic' $$out/$$name.compare.log)"; \
+	done
