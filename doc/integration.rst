@@ -11,67 +11,101 @@ Views
 ``make signoff`` (or ``make views`` on a finished layout) writes them under
 ``build/musanze_enc/``:
 
-================================== =============================================
-file                               what it is
-================================== =============================================
-``final.gds``                      the layout; the 12 SRAM macros stay black
-                                   boxes, since the kit's macros have no layout
-``handoff/musanze_enc.lef``        the LEF abstract: pins on M4 and M5 at the
-                                   edges, VDD and VSS on M9; within 2 um of the
-                                   edge the layout's own shapes, inside that
-                                   M1 to M7 closed whole, M8 and M9 as drawn
-``handoff/musanze_enc_slow.lib``   timing view of functional mode at SS (0.63
-                                   V, 100 C) on the extracted wires
-``handoff/musanze_enc_fast.lib``   the same at FF (0.77 V, 0 C)
-``final.v``                        the netlist, without fill, decap and tap
-                                   cells
-``final_slow.spef``,               the parasitics (the kit has one set of
-``final_fast.spef``                extraction rules, so the two are the same)
-``constraints/*.sdc``              one SDC a mode: ``func``, ``shift``,
-                                   ``bist``
-================================== =============================================
+==================================== =============================================
+file                                 what it is
+==================================== =============================================
+``final.gds``                        the layout; the 12 SRAM macros stay black
+                                     boxes, since the kit's macros have no layout
+``handoff/musanze_enc.lef``          the LEF abstract: pins on M4 and M5 at the
+                                     edges, VDD and VSS on M9; within 2 um of the
+                                     edge the layout's own shapes, inside that
+                                     M1 to M7 closed whole, M8 and M9 as drawn
+``handoff/musanze_enc_slow.lib``     timing view of functional mode at SS (0.63
+                                     V, 100 C) on the extracted wires
+``handoff/musanze_enc_fast.lib``     the same at FF (0.77 V, 0 C)
+``handoff/musanze_enc_shift_*.lib``  timing views of scan shift at SS and FF
+``final.v``                          the netlist, without fill, decap and tap
+                                     cells
+``final_slow.spef``,                 the parasitics (the kit has one set of
+``final_fast.spef``                  extraction rules, so the two are the same)
+``constraints/*.sdc``                one SDC a mode: ``func``, ``shift``,
+                                     ``bist``
+==================================== =============================================
 
 The LEF's SIZE is the bounding box, 204.66 um square. The kit's technology
 LEF has no overlap layer to draw the L, so the abstract cannot say that the
-notch is outside the block; it carries no pin, obstruction or shape there,
+notch is outside the block. It carries no pin, obstruction or shape there,
 and the chip's placer has to be told that the panel-link block may stand in
-it. Each timing view was written in a session with only its own corner
-loaded, and without a driving cell on the ports, so its arcs start at the
-pin and the chip's own drivers count once. The views describe functional
-mode only; scan shift and BIST are timed inside the block by sign-off, with
-``scan_in`` and ``scan_out`` given 2 ns of the 10 ns shift period outside
-the block, counted from the registers' mean clock arrival (the ``shift``
-SDC). No shift-mode view is written: by the sign-off command's notes on
-closing, OpenSTA passes no rising edge through a clock gate whose test
-enable is held at 1, as ``scan_en`` is in shift, so such a view could lose
-the registers behind the gates. A shift-mode view was not tried.
-Exceptions between the block's own clocks are not in the views, which makes
-them tighter there, never looser.
+it.
+
+Each timing view was written in a session with only its own corner loaded,
+and without a driving cell on the ports, so its arcs start at the pin and
+the chip's own drivers count once. The functional views hold the block in
+functional mode (``scan_mode`` and ``scan_en`` at 0). The shift views hold
+``scan_mode`` at 1 and leave ``scan_en`` free, so that they carry the setup
+and hold arcs of ``scan_en`` itself, which the chip needs to time the
+enable's rise and fall against ``clk`` and ``hclk``; a view written with
+``scan_en`` held at 1, as the block's ``shift`` SDC holds it, has no arc on
+``scan_en``. A free ``scan_en`` also leaves the functional ports' arcs in the
+shift views. BIST runs on ``tck`` and ``clk`` and changes nothing at the
+ports, so it has no view of its own. Exceptions between the block's own
+clocks are not in the views, which makes them tighter there, never looser.
 
 The views hold the block's on-chip-variation derates (the constraints' 5% on
 cells and wires, and 10% on an SRAM macro's arc where a path passes one) in
-every arc, so the chip should not derate the block's arcs again. Its clock-tree arcs give the insertion of each clock without
-derates, as a tree builder balances nominal delays: from a sharp edge at
-the pin, ``clk`` reaches its registers and macros in 250.5 to 297.7 ps at SS
-and 153.5 to 183.7 ps at FF, and ``hclk`` in 55.7 to 59.4 ps and 34.7 to 37.1
-ps. Time the chip with its clocks propagated into the block's clock pins. ``make check_views`` holds the views to the final layout
-(size, one pin for each port, nothing in the notch, every clock arc faster
-at FF than at SS), and ``make check_views_faults`` shows it failing on a fast
-view that is the slow one, an obstruction in the notch and a dropped pin.
-``make check_views_route`` places the block from its abstract in a test top
-with a buffer on each of its 264 signal pins, and routes them on M2 to M7:
-in run record r10 every net routed with no marker, where the writer's
-default abstract, whose obstructions cover the pins' neighbours, left one
-(``make check_views_route_faults``).
+every arc, so the chip should not derate the block's arcs again. Their
+clock-tree arcs give the insertion of each clock without derates, as a tree
+builder balances nominal delays: from a sharp edge at the pin, ``clk``
+reaches its registers and macros in 250.5 to 297.7 ps at SS and 153.5 to
+183.7 ps at FF, and ``hclk`` in 55.7 to 59.4 ps and 34.7 to 37.1 ps. Time
+the chip with its clocks propagated into the block's clock pins, and let its
+tree balance those pins by the views' insertion. An input is captured inside
+the block that much after the edge at its clock pin, so it must hold for
+longer than the pin's edge alone suggests. Against the edge at the pin, with
+no delay outside, ``scan_en`` must hold for 301.5 ps at SS and 196.7 ps at
+FF, the scan inputs for up to 220.1 and 139.4 ps, and ``m_axis_enc_tready``
+for 139.2 ps at FF. A chip tree that clocks its own registers later by the
+block's insertion covers this.
+
+Checks of the views
+-------------------
+
+``make check_views`` holds the views to the final layout (size, one pin for
+each port, nothing in the notch, every clock arc faster at FF than at SS),
+and ``make check_views_faults`` shows it failing on a fast view that is the
+slow one, an obstruction in the notch and a dropped pin. ``make
+check_views_route`` places the block from its abstract in a test top with a
+buffer on each of its 264 signal pins, and routes them on M2 to M7. In run
+record r10 every net routed with no marker, where the writer's default
+abstract, whose obstructions cover the pins' neighbours, left one (``make
+check_views_route_faults``).
+
 ``make check_views_timing`` times each view in a wrapper and the flat block
 with the same plain budgets (every port against its clock's edge at the
 block's clock pin) and compares the worst setup and hold slack of every
 port, and the clock-tree arcs of ``clk`` and ``hclk`` with the flat block's
-insertion: in run record r10 the views were never optimistic, at most 0.59
-ps pessimistic at SS and 0.33 ps at FF, and their insertion equal to the
-flat block's to 0.01 ps. It does not compare ``rst_n``,
-``trst_n``, ``scan_en``, ``scan_mode`` and ``scan_out``, which have no plain
-budget in functional mode.
+insertion. In functional mode it compares every port with a functional
+budget, and in shift ``scan_in``, ``scan_en`` and ``scan_out``, with
+``scan_en`` free on both sides. In run record r11 the views were never
+optimistic, at most 0.59 ps pessimistic at SS and 0.33 ps at FF in
+functional mode, and 0.66 and 0.37 ps in shift, and their insertion was
+equal to the flat block's to 0.01 ps. The writer's own views, without the
+derates in their clock-to-output arcs, fail it (up to 29.2 ps optimistic on
+``scan_out`` at SS), and so does a shift view written with ``scan_en`` held.
+
+``make check_chip_top`` builds a test chip top from the abstract and the
+views alone: a flip-flop of the top on each of the block's 258 timed ports,
+trees for ``clk``, ``hclk`` and ``tck`` that balance the block's clock pins
+by the views' insertion, hold repair in both modes at both corners, routing
+and extraction. It then times the top in each mode at each corner twice, by
+the views and by the block's own netlist and parasitics in one flat design,
+and compares the worst slack at each flip-flop of the top. In run record
+r11 the views were at most 0.32 ps optimistic and 0.97 ps pessimistic, and
+the top met setup and hold by both (hold at FF +41.1 ps in functional mode
+and +23.7 ps in shift). ``make check_chip_top_faults`` shows the comparison
+failing on the writer's own views and on a fast view that is the slow one,
+which reads hold at the top 110.7 ps better than it is. The top has no
+power grid, so the block's supply was not tried at a chip's level.
 
 Clocks and resets
 -----------------
