@@ -120,3 +120,13 @@ something is linked from its row.
      - +13.2 (FF, sign-off)
      - none after three relief rounds (of six allowed)
      - 0 (router and sign-off)
+   * - :doc:`r11_views_at_chip_level`
+     - 8ede6f1
+     - GDS, SIGNOFF PASS, shift views, views timed in a test chip top
+     - 79,732
+     - 12,655
+     - +46.7 / +68.8 (sign-off, SS)
+     - 0
+     - +13.2 (FF, sign-off)
+     - none after three relief rounds (of six allowed)
+     - 0 (router and sign-off)
