@@ -1,14 +1,4 @@
-# A test chip top round the block, built from the hand-off views alone: the
-# LEF abstract and the Liberty views of func and shift at SS and FF. Each
-# port of the block that a mode times gets a flip-flop of the top, which
-# launches into an input or captures from an output on the port's clock;
-# clk, hclk and tck come from the top's ports and get trees of the top,
-# which balance the block's clock pins by the insertion that its views give.
-# The remaining pins (resets and scan_mode) join ports of the top directly.
-# The top is placed, given its trees and hold repair in both modes at both
-# corners, routed on M2 to M7 and extracted, and saved to CHIP_DIR for
-# flow/chip_top_timing.tcl: chip_top.v, chip_top.def and chip_top.spef. It has no power grid; the block's supply is not part of
-# this test.
+# Test chip top round the block, from its abstract and views alone
 source flow/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
@@ -135,7 +125,8 @@ set_mode func
 set_wire_values
 set_layout_dont_use
 
-# A die with room round the block, the block fixed in it.
+# A die with room round the block, the block fixed in it. The top has no
+# power grid: only timing is tried here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set block_inst [$block findInst u_block]
@@ -155,8 +146,7 @@ global_placement -skip_io -density 0.6
 detailed_placement
 check_placement
 
-# trees, then hold repair in both modes at both corners on placement
-# estimates
+# The trees balance the block's clock pins by the insertion in its views.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers

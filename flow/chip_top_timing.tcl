@@ -1,13 +1,6 @@
-# Timing of the test chip top that flow/chip_top.tcl built, in one mode
-# (CHIP_MODE, func or shift) at one corner (CHIP_CORNER, slow or fast), one
-# side a session (CHIP_SIDE):
-#   view  the block by its Liberty view of that mode and corner;
-#   flat  the block by its own final netlist and parasitics (read_spef
-#         -path), with the macros' views, as one flat design.
-# The top's own wires come from its extraction on both sides. For every
-# flip-flop of the top, the worst setup and hold slack of the paths that it
-# launches into the block or captures from it goes to CHIP_TABLE, and
-# flow/compare_chip_top.py compares the two sides.
+# Timing of the test chip top in one mode at one corner, with the block as
+# its view (CHIP_SIDE=view) or as its own netlist and SPEF (flat). The worst
+# setup and hold slack at each flip-flop of the top goes to CHIP_TABLE.
 source flow/common.tcl
 source flow/chip_top_common.tcl
 
