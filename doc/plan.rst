@@ -437,13 +437,14 @@ The BIST select is the output of a flip-flop in ``mbist_ctrl``
 (``u_mbist/bist_sel_q``); the constraints name its pin.
 
 The block is one flat level with no partitions, so the timing that sign-off
-reports is the flat timing of the whole block, and no timing views of parts
-of it are written. For the chip, the block itself gets a LEF abstract and a
-Liberty timing view of functional mode at SS and at FF, each corner written
-in a session of its own and without the ports' driving cell, which the chip's
-constraints give, with the block's derates in every arc (see the integration
-notes). The abstract's size is the bounding box, and it has no shape over the
-notch.
+reports is the flat timing of the whole block, and no timing views of parts of
+it are written. For the chip, the block itself gets a LEF abstract and Liberty
+timing views of functional mode and of scan shift at SS and at FF, each corner
+written in a session of its own and without the ports' driving cell, which the
+chip's constraints give, with the block's derates in every arc (see the
+integration notes). The shift views leave ``scan_en`` free, so that its own
+arcs are in them. The abstract's size is the bounding box, and it has no shape
+over the notch.
 
 Each clock has its own tree, and the macros' clock pins hang on the ``clk``
 register tree rather than on a tree of their own, so that a macro is clocked
