@@ -141,5 +141,16 @@ above: the views check on both pairs of views (242 clock arcs in the shift
 views, clock-to-output 204.5 to 1,045.2 ps at SS and 105.6 to 521.7 ps at
 FF), the views' timing in all four tags, the abstract routed in its test top,
 and the test chip top in both modes at both corners, each with its faults
-failing as they should. Not run here: CI, which has no final layout and so
-none of these checks.
+failing as they should. CI has no final layout and runs none of these
+checks.
+
+CI
+--
+
+CI from a clean clone of 5994dd9 failed its first step: it reads the tool
+names from the table in ``tools/README.rst`` as lines that start with a
+word and a number, and a new line of prose there starts "at 43 ps", so it
+looked for a tool named ``at``. It now takes only lines with two spaces or
+more between the name and the version, as the table's rows have. From a
+clean clone of 66b19e6 with an empty home folder CI then passed: 7 steps, 0
+failed, in 8 minutes 27 seconds on 15 cores.
