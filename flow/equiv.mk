@@ -26,22 +26,22 @@ $(EQUIV_DIR)/in/net.v: $(EQUIV_DB) $(BUILD)/1_synth.v $(MACRO_LIBS) flow/equiv_n
 # Only exit 0 is a proof. An exit of 2 means no answer within the budget and
 # fails like a difference does.
 equiv: $(EQUIV_DIR)/in/net.v
-	$(file >$(EQUIV_DIR)/net.yaml,$(call equiv_job,net.v))
+	$(file >$(EQUIV_DIR)/net$(EQUIV_TAG).yaml,$(call equiv_job,net.v,net$(EQUIV_TAG)))
 	@start=$$(date +%s); \
-	$(call run_equiv,$(EQUIV_DIR),net.yaml,net.out); status=$$?; \
-	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/net.out"; \
-	tail -5 $(EQUIV_DIR)/net.out; \
+	$(call run_equiv,$(EQUIV_DIR),net$(EQUIV_TAG).yaml,net$(EQUIV_TAG).out); status=$$?; \
+	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/net$(EQUIV_TAG).out"; \
+	tail -5 $(EQUIV_DIR)/net$(EQUIV_TAG).out; \
 	exit $$status
 
 # A netlist with one gate inverted must be found different (exit 1).
 define equiv_fault
-	python3 $(EQUIV_FAULT) $(2) $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/$(1).v
-	$(file >$(EQUIV_DIR)/$(1).yaml,$(call equiv_job,$(1).v))
+	python3 $(EQUIV_FAULT) $(2) $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG).v
+	$(file >$(EQUIV_DIR)/$(1)$(EQUIV_TAG).yaml,$(call equiv_job,$(1)$(EQUIV_TAG).v,$(1)$(EQUIV_TAG)))
 	@start=$$(date +%s); \
-	$(call run_equiv,$(EQUIV_DIR),$(1).yaml,$(1).out); status=$$?; \
-	echo "equiv_faults: $(1): exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/$(1).out"; \
-	tail -5 $(EQUIV_DIR)/$(1).out; \
-	rm -f $(EQUIV_DIR)/in/$(1).v; \
+	$(call run_equiv,$(EQUIV_DIR),$(1)$(EQUIV_TAG).yaml,$(1)$(EQUIV_TAG).out); status=$$?; \
+	echo "equiv_faults: $(1): exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/$(1)$(EQUIV_TAG).out"; \
+	tail -5 $(EQUIV_DIR)/$(1)$(EQUIV_TAG).out; \
+	rm -f $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG).v; \
 	if [ $$status -ne 1 ]; then echo "equiv_faults: $(1): the inverted gate was not found (exit $$status, not 1)"; exit 1; fi; \
 	echo "equiv_faults: $(1): fails as it should"
 endef
