@@ -14,7 +14,7 @@ define write_reference
 	@! grep 'can pass the end' $(1).findings || { echo "reference: a read past the end of an array, held as x"; exit 1; }
 endef
 
-# Job file for a netlist in/$(1), with the reference, the synthesis stages
+# Job $(2) for a netlist in/$(1), with the reference, the synthesis stages
 # and copies of the macro views beside it in in/. Paths are relative to the
 # run folder. With three clocks the control rule has to be off, so glitches
 # on clocks and resets and the clock crossings are not judged here. Under
@@ -31,7 +31,7 @@ input_paths:
 verilog_design1_top: $(DESIGN)
 verilog_design2_top: $(DESIGN)
 liberty_files: [$(call join_list,$(foreach lib,$(STD_LIBS_SLOW) $(addprefix in/,$(notdir $(MACRO_LIBS))),'$(lib)'))]
-mode: replace
+$(if $(filter mode: registers:,$(equiv_keys)),,mode: replace)
 golden_x: free
 coarse_cells: true
 clock: [$(call join_list,$(EQUIV_CLOCKS))]
@@ -40,9 +40,22 @@ constants: {$(call join_list,$(foreach port,$(EQUIV_HELD),$(port):~0))}
 hints: ['in/stages']
 threads: $(THREADS)
 budget_wall_s: $(EQUIV_BUDGET)
-report_json: $(basename $(1)).report.json
-log_file: $(basename $(1)).eqcheck.log
+report_json: $(2).report.json
+log_file: $(2).eqcheck.log
+$(equiv_keys)
 endef
+
+# Keys for a trial, from tools/equiv_keys/$(EQUIV_KEYS).yaml, go at the end
+# of the job. A mode or a register rule there takes the place of mode
+# replace, since the checker refuses a key given twice and pairs registers
+# one to one only in a job that names no mode.
+equiv_keys = $(if $(EQUIV_KEYS),$(file <tools/equiv_keys/$(EQUIV_KEYS).yaml))
+EQUIV_TAG := $(if $(EQUIV_KEYS),_$(EQUIV_KEYS))
+ifneq ($(EQUIV_KEYS),)
+ifeq ($(wildcard tools/equiv_keys/$(EQUIV_KEYS).yaml),)
+$(error no file tools/equiv_keys/$(EQUIV_KEYS).yaml)
+endif
+endif
 
 # words joined by a comma and a space; a ~ in a word stands for a space
 comma := ,
