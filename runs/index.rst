@@ -130,3 +130,8 @@ something is linked from its row.
      - +13.2 (FF, sign-off)
      - none after three relief rounds (of six allowed)
      - 0 (router and sign-off)
+
+Records of runs outside the layout flow:
+
+* :doc:`r12_equivalence_trials`: trials of the equivalence miss on r11's
+  placed netlist, at 995abaf, none of which found the fault.

@@ -103,19 +103,19 @@ The equivalence miss tried again
 ``make equiv_faults_cache_read`` ran again at 9d54381 and ended without an
 answer once more (exit 2 after 645 s), this time with the checker's
 suggestion to name the reset. With the reset named (``rst_n``,
-``ahb_hresetn`` and ``trst_n`` at 0), the job on the placed netlist passed in
-12 s and found the tile-buffer fault in 28 s, but the row-cache fault again
-ended without an answer, after 1,046 s, now suggesting
-``unset_registers: chosen_after_reset``. With that key added as well it
-ended without an answer after 1,084 s and suggested nothing more. These
-three jobs were run by hand on the job file that ``make
-equiv_faults_cache_read`` writes, with the keys ``reset: {rst_n: 0,
-ahb_hresetn: 0, trst_n: 0}``, ``reset_cycles: 4`` and then
-``unset_registers: chosen_after_reset`` added and the budget raised to 1,500
-s. Since neither finds the fault, the proof keeps its job without a reset,
-which claims more (every power-up of the netlist acts as one of the RTL),
-and the row of ``signoff/pending`` stays a 'tool:' row with the bench on the
-placed netlist standing in.
+``ahb_hresetn`` and ``trst_n`` at 0 for four cycles), the job on the placed
+netlist passed in 12 s and found the tile-buffer fault in 28 s, but the
+row-cache fault again ended without an answer, after 1,046 s, now
+suggesting that registers without a reset be taken as chosen after it. With
+that rule added as well it ended without an answer after 1,084 s and
+suggested nothing more. These three jobs were run by hand on the job file
+that ``make equiv_faults_cache_read`` writes, with the reset and then the
+power-up rule added and the budget raised to 1,500 s (``EQUIV_KEYS=reset``
+and ``reset_unset`` write the same jobs since r12; ``tools/README.rst`` lists
+the keys). Since neither finds the fault, the proof keeps its job without a
+reset, which claims more (every power-up of the netlist acts as one of the
+RTL), and the row of ``signoff/pending`` stays a 'tool:' row with the bench
+on the placed netlist standing in.
 
 Sign-off of 8ede6f1
 -------------------
