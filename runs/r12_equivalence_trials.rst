@@ -68,7 +68,9 @@ The row stays a 'tool:' row, with the bench on the placed netlist standing
 in: ``make bench_netlist_faults`` fails on this inverted gate with a chunk
 that differs from the model's. Nothing in the RTL, the constraints or the
 layout changed, and CI keeps its proof without a reset, which claims more
-(every power-up of the netlist acts as one of the RTL).
+(every power-up of the netlist acts as one of the RTL). CI passed from clean
+clones of 995abaf and 4ca5942, with its equivalence step (the proof and
+its two fault checks) taking 70 and 66 s.
 
 Not run: a proof unit by unit. The netlist is flat and the nets at a unit's
 edge carry generated names, so the walker cannot be cut from it with its
