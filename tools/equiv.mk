@@ -14,6 +14,13 @@ define write_reference
 	@! grep 'can pass the end' $(1).findings || { echo "reference: a read past the end of an array, held as x"; exit 1; }
 endef
 
+# The reference for the strict job, $(2), from the reference $(1):
+# registers as one-bit cells named after the bits they drive, each storing
+# the complement as the kit's flip-flops do (equiv_reference_bits.py).
+define write_reference_bits
+	python3 tools/equiv_reference_bits.py $(1) $(2)
+endef
+
 # Job $(2) for a netlist in/$(1), with the reference, the synthesis stages
 # and copies of the macro views beside it in in/. Paths are relative to the
 # run folder. With three clocks the control rule has to be off, so glitches
@@ -38,6 +45,32 @@ clock: [$(call join_list,$(EQUIV_CLOCKS))]
 control_rule: off
 constants: {$(call join_list,$(foreach port,$(EQUIV_HELD),$(port):~0))}
 hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_BUDGET)
+report_json: $(2).report.json
+log_file: $(2).eqcheck.log
+$(equiv_keys)
+endef
+
+# Strict job $(2) for a netlist in/$(1): no mode is named, so registers
+# are paired one to one by name, and each pair must have equal pins from
+# power-up on. The golden holds Yosys's one-bit register and inverter
+# cells. The search over compare points (search: points, a trial key) goes
+# with no hints.
+define equiv_job_strict
+input_paths:
+  - ['in/ref_bits.v', 'in/ref.v.boxes']
+  - ['in/$(1)', 'in/ref.v.boxes']
+verilog_design1_top: $(DESIGN)
+verilog_design2_top: $(DESIGN)
+liberty_files: [$(call join_list,$(foreach lib,$(STD_LIBS_SLOW) $(addprefix in/,$(notdir $(MACRO_LIBS))),'$(lib)'))]
+golden_x: free
+coarse_cells: true
+fine_cells: golden
+clock: [$(call join_list,$(EQUIV_CLOCKS))]
+control_rule: off
+constants: {$(call join_list,$(foreach port,$(EQUIV_HELD),$(port):~0))}
+$(if $(filter search:,$(equiv_keys)),,hints: ['in/stages'])
 threads: $(THREADS)
 budget_wall_s: $(EQUIV_BUDGET)
 report_json: $(2).report.json

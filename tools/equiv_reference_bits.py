@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""The equivalence reference with every register as a one-bit cell that is
+named after the net it drives and stores the complement of its data.
+
+usage: equiv_reference_bits.py REFERENCE OUT
+
+gatesyn ref writes registers as word cells ($dff, $adff) with generated
+names, and the kit's flip-flops hold the complement of their data (their
+Liberty state is IQN, loaded with !D). eqcheck pairs registers one to one
+by name and state, so neither kind of register finds its partner. Yosys
+splits the word cells into one-bit cells; each is then named as synthesis
+names the register that drives the same bit (u_walker.fill_index[3]), and
+gets an inverter before its data pin and one after its output, with a
+reset value turned over, so that it stores what the kit's flip-flop stores.
+The design's function is unchanged.
+
+Refused, with exit 1: a sequential cell other than $dff and $adff, a
+register whose output is no named net, two registers of one name, and any
+line of a register cell that is not read.
+"""
+
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+WORD_REGISTERS = {"$dff", "$adff"}
+# every sequential word cell of Yosys; only WORD_REGISTERS are taken
+SEQUENTIAL = re.compile(
+    r"^\s*\\\$(dff|adff|dffe|adffe|sdff|sdffe|sdffce|aldff|aldffe|dffsr|dffsre|"
+    r"dlatch|adlatch|dlatchsr|sr|mem|mem_v2|memrd|memrd_v2|memwr|memwr_v2|"
+    r"meminit|meminit_v2|fsm)\s",
+    re.M,
+)
+BIT_REGISTER = re.compile(
+    r"\\\$(_DFF_([NP])([NP][01])?_)\s+(\S+)\s+(?:/\*[^*]*\*/\s*)?\(([^;]*?)\);", re.S
+)
+ANY_BIT_REGISTER = re.compile(r"\\\$_(DFF|DFFE|SDFF|SDFFE|SDFFCE|ALDFF|DFFSR|DLATCH|SR)\w*_\s")
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+OUTPUT_BIT = re.compile(r"^\\?(\S+?)\s*(?:\[(\d+)\])?$")
+
+
+def fail(message):
+    sys.exit(f"equiv_reference_bits: {message}")
+
+
+def split_words(reference, top, out):
+    """the word registers as one-bit cells, written by Yosys"""
+    script = (
+        f"read_verilog -icells -sv {reference}; hierarchy -top {top}; "
+        f"techmap t:$dff t:$adff; write_verilog -noexpr -noattr {out}"
+    )
+    run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if run.returncode != 0:
+        fail(f"yosys failed: {run.stderr.strip()[-400:]}")
+
+
+def complement(cell, number, names, wires):
+    """a one-bit register cell that stores the complement, with inverters"""
+    kind, edge, control, _, body = cell.groups()
+    pins = {pin: net.strip() + " " for pin, net in PIN.findall(body)}
+    if set(pins) != ({"C", "D", "Q", "R"} if control else {"C", "D", "Q"}):
+        fail(f"a register with pins {sorted(pins)} is not read: {cell.group(0)[:200]}")
+    output = OUTPUT_BIT.match(pins["Q"].strip())
+    if not output or output.group(1).startswith("_"):
+        fail(f"a register drives no named net: {pins['Q'].strip()}")
+    name = output.group(1) + (f"[{output.group(2)}]" if output.group(2) is not None else "")
+    if name in names:
+        fail(f"two registers are named {name}")
+    names.add(name)
+    data = f"\\bits_d_{number} "
+    state = f"\\bits_q_{number} "
+    wires.append(f"  wire {data};\n  wire {state};\n")
+    if control:
+        kind = f"_DFF_{edge}{control[0]}{'1' if control[1] == '0' else '0'}_"
+        reset = f",\n    .R({pins['R']})"
+    else:
+        reset = ""
+    return (
+        f"\\$_NOT_  bits_not_d_{number} (\n    .A({pins['D']}),\n    .Y({data})\n  );\n"
+        f"  \\$_{kind.strip('_')}_  \\{name}  (\n    .C({pins['C']}),\n    .D({data}),\n"
+        f"    .Q({state}){reset}\n  );\n"
+        f"  \\$_NOT_  bits_not_q_{number} (\n    .A({state}),\n    .Y({pins['Q']})\n  );"
+    )
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    reference, out = Path(sys.argv[1]), Path(sys.argv[2])
+    text = reference.read_text()
+    top = re.search(r"^module\s+(\S+?)\s*\(", text, re.M)
+    if not top:
+        fail(f"no module in {reference}")
+    kinds = {"$" + kind for kind in SEQUENTIAL.findall(text)}
+    if not kinds:
+        fail(f"no register in {reference}")
+    if kinds - WORD_REGISTERS:
+        fail(f"sequential cells that are not read: {sorted(kinds - WORD_REGISTERS)}")
+    with tempfile.TemporaryDirectory(dir=out.parent) as scratch:
+        bits = Path(scratch) / "bits.v"
+        split_words(reference, top.group(1), bits)
+        text = bits.read_text()
+    if SEQUENTIAL.search(text):
+        fail("word registers are left after the split")
+    names, wires = set(), []
+    count = 0
+
+    def replace(cell):
+        nonlocal count
+        count += 1
+        return complement(cell, count, names, wires)
+
+    text = BIT_REGISTER.sub(replace, text)
+    left = [line for line in text.splitlines() if ANY_BIT_REGISTER.search(line)]
+    if len(left) != count:
+        fail(f"{len(left) - count} register cells are not read")
+    header = text.index(");", text.index("module ")) + 2
+    text = text[:header] + "\n" + "".join(wires) + text[header:]
+    out.write_text(
+        f"// generated by tools/equiv_reference_bits.py from {reference.name}: "
+        "one-bit registers, named as synthesis names them, storing the complement\n" + text
+    )
+    print(f"equiv_reference_bits: {count} one-bit registers, each storing the complement")
+
+
+if __name__ == "__main__":
+    main()
