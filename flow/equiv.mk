@@ -1,6 +1,7 @@
 # Equivalence of the placed netlist with the RTL, after tools/equiv.mk
 
 .PHONY: equiv equiv_faults equiv_faults_cache_read equiv_reference equiv_reference_fault
+.PHONY: equiv_strict equiv_strict_faults equiv_strict_faults_cache_read
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real folder behind build/, with its inputs in
@@ -23,6 +24,11 @@ $(EQUIV_DIR)/in/net.v: $(EQUIV_DB) $(BUILD)/1_synth.v $(MACRO_LIBS) flow/equiv_n
 	    || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	mv $@.tmp $@
 
+# The reference of the strict proof, with one-bit registers
+$(EQUIV_DIR)/in/ref_bits.v: $(EQUIV_DIR)/in/net.v tools/equiv_reference_bits.py
+	$(call write_reference_bits,$(EQUIV_DIR)/in/ref.v,$@.tmp)
+	mv $@.tmp $@
+
 # Only exit 0 is a proof. An exit of 2 means no answer within the budget and
 # fails like a difference does.
 equiv: $(EQUIV_DIR)/in/net.v
@@ -33,10 +39,22 @@ equiv: $(EQUIV_DIR)/in/net.v
 	tail -5 $(EQUIV_DIR)/net$(EQUIV_TAG).out; \
 	exit $$status
 
-# A netlist with one gate inverted must be found different (exit 1).
+# The strict proof: every register of the netlist paired by name with one
+# of the RTL, with equal pins from power-up on.
+equiv_strict: $(EQUIV_DIR)/in/ref_bits.v
+	$(file >$(EQUIV_DIR)/strict$(EQUIV_TAG).yaml,$(call equiv_job_strict,net.v,strict$(EQUIV_TAG)))
+	@start=$$(date +%s); \
+	$(call run_equiv,$(EQUIV_DIR),strict$(EQUIV_TAG).yaml,strict$(EQUIV_TAG).out); status=$$?; \
+	echo "equiv_strict: exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/strict$(EQUIV_TAG).out"; \
+	tail -5 $(EQUIV_DIR)/strict$(EQUIV_TAG).out; \
+	exit $$status
+
+# A netlist with one gate inverted must be found different (exit 1): $(1)
+# names the fault, $(2) holds the options of the fault script, and $(3) is
+# the job's template, equiv_job where it is left empty.
 define equiv_fault
 	python3 $(EQUIV_FAULT) $(2) $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG).v
-	$(file >$(EQUIV_DIR)/$(1)$(EQUIV_TAG).yaml,$(call equiv_job,$(1)$(EQUIV_TAG).v,$(1)$(EQUIV_TAG)))
+	$(file >$(EQUIV_DIR)/$(1)$(EQUIV_TAG).yaml,$(call $(or $(3),equiv_job),$(1)$(EQUIV_TAG).v,$(1)$(EQUIV_TAG)))
 	@start=$$(date +%s); \
 	$(call run_equiv,$(EQUIV_DIR),$(1)$(EQUIV_TAG).yaml,$(1)$(EQUIV_TAG).out); status=$$?; \
 	echo "equiv_faults: $(1): exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/$(1)$(EQUIV_TAG).out"; \
@@ -55,6 +73,17 @@ equiv_faults: $(EQUIV_DIR)/in/net.v $(EQUIV_FAULT)
 # difference, so the target fails and CI does not run it.
 equiv_faults_cache_read: $(EQUIV_DIR)/in/net.v $(EQUIV_FAULT)
 	$(call equiv_fault,cache_read,--cache-read)
+
+# The same two faults under the strict proof. The tile-buffer gate is found
+# (exit 1). The row cache's gate is a listed miss here too: the checker
+# names the registers that it feeds as points that differ under the pairs
+# that names give, but ends without an answer (exit 2), since a verdict
+# needs a trace to a port.
+equiv_strict_faults: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT)
+	$(call equiv_fault,strict_swapped,,equiv_job_strict)
+
+equiv_strict_faults_cache_read: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT)
+	$(call equiv_fault,strict_cache_read,--cache-read,equiv_job_strict)
 
 # A reference alone, at REF_OUT, from RTL_FILES.
 REF_OUT ?= $(EQUIV_DIR)/ref_only/ref.v
