@@ -135,3 +135,7 @@ Records of runs outside the layout flow:
 
 * :doc:`r12_equivalence_trials`: trials of the equivalence miss on r11's
   placed netlist, at 995abaf, none of which found the fault.
+* :doc:`r13_equivalence_strict`: a strict equivalence job that pairs every
+  register by name, at dc7df83; it proves r11's placed and routed netlists
+  register by register and names the points that the row cache's inverted
+  gate feeds, without a verdict on them.
