@@ -21,6 +21,12 @@ define write_reference_bits
 	python3 tools/equiv_reference_bits.py $(1) $(2)
 endef
 
+# The reference $(1) and the netlist $(2) cut at their registers, written
+# to $(3) and $(4).
+define write_cut
+	python3 tools/equiv_cut.py $(1) $(2) $(3) $(4)
+endef
+
 # Job $(2) for a netlist in/$(1), with the reference, the synthesis stages
 # and copies of the macro views beside it in in/. Paths are relative to the
 # run folder. With three clocks the control rule has to be off, so glitches
@@ -52,14 +58,16 @@ log_file: $(2).eqcheck.log
 $(equiv_keys)
 endef
 
-# Strict job $(2) for a netlist in/$(1): no mode is named, so registers
+# Strict job $(2) for a netlist in/$(1), against the reference in/$(3)
+# (in/ref_bits.v where it is left empty): no mode is named, so registers
 # are paired one to one by name, and each pair must have equal pins from
 # power-up on. The golden holds Yosys's one-bit register and inverter
 # cells. The search over compare points (search: points, a trial key) goes
-# with no hints.
+# with no hints. The cut job is this job on both designs cut at their
+# registers (equiv_cut.py).
 define equiv_job_strict
 input_paths:
-  - ['in/ref_bits.v', 'in/ref.v.boxes']
+  - ['in/$(or $(3),ref_bits.v)', 'in/ref.v.boxes']
   - ['in/$(1)', 'in/ref.v.boxes']
 verilog_design1_top: $(DESIGN)
 verilog_design2_top: $(DESIGN)
