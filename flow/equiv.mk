@@ -2,6 +2,7 @@
 
 .PHONY: equiv equiv_faults equiv_faults_cache_read equiv_reference equiv_reference_fault
 .PHONY: equiv_strict equiv_strict_faults equiv_strict_faults_cache_read
+.PHONY: equiv_cut equiv_cut_faults
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real folder behind build/, with its inputs in
@@ -49,17 +50,35 @@ equiv_strict: $(EQUIV_DIR)/in/ref_bits.v
 	tail -5 $(EQUIV_DIR)/strict$(EQUIV_TAG).out; \
 	exit $$status
 
+# The cut job: the reference and the netlist cut at their registers, each
+# register's state an input and its next state an output, and each clock
+# gate's enable an output, so that a difference in the logic shows at a port
+# in the same cycle. The clock pins are the strict job's to judge.
+$(EQUIV_DIR)/in/net_cut.v: $(EQUIV_DIR)/in/ref_bits.v tools/equiv_cut.py
+	$(call write_cut,$(EQUIV_DIR)/in/ref_bits.v,$(EQUIV_DIR)/in/net.v,$(EQUIV_DIR)/in/ref_cut.v,$@.tmp)
+	mv $@.tmp $@
+
+equiv_cut: $(EQUIV_DIR)/in/net_cut.v
+	$(file >$(EQUIV_DIR)/cut$(EQUIV_TAG).yaml,$(call equiv_job_strict,net_cut.v,cut$(EQUIV_TAG),ref_cut.v))
+	@start=$$(date +%s); \
+	$(call run_equiv,$(EQUIV_DIR),cut$(EQUIV_TAG).yaml,cut$(EQUIV_TAG).out); status=$$?; \
+	echo "equiv_cut: exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/cut$(EQUIV_TAG).out"; \
+	tail -5 $(EQUIV_DIR)/cut$(EQUIV_TAG).out; \
+	exit $$status
+
 # A netlist with one gate inverted must be found different (exit 1): $(1)
-# names the fault, $(2) holds the options of the fault script, and $(3) is
-# the job's template, equiv_job where it is left empty.
+# names the fault, $(2) holds the options of the fault script, $(3) is the
+# job's template, equiv_job where it is left empty, and a word in $(4) cuts
+# both designs at their registers first.
 define equiv_fault
 	python3 $(EQUIV_FAULT) $(2) $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG).v
-	$(file >$(EQUIV_DIR)/$(1)$(EQUIV_TAG).yaml,$(call $(or $(3),equiv_job),$(1)$(EQUIV_TAG).v,$(1)$(EQUIV_TAG)))
+	$(if $(4),$(call write_cut,$(EQUIV_DIR)/in/ref_bits.v,$(EQUIV_DIR)/in/$(1)$(EQUIV_TAG).v,$(EQUIV_DIR)/in/ref_cut.v,$(EQUIV_DIR)/in/$(1)$(EQUIV_TAG)_cut.v))
+	$(file >$(EQUIV_DIR)/$(1)$(EQUIV_TAG).yaml,$(call $(or $(3),equiv_job),$(1)$(EQUIV_TAG)$(if $(4),_cut).v,$(1)$(EQUIV_TAG),$(if $(4),ref_cut.v)))
 	@start=$$(date +%s); \
 	$(call run_equiv,$(EQUIV_DIR),$(1)$(EQUIV_TAG).yaml,$(1)$(EQUIV_TAG).out); status=$$?; \
 	echo "equiv_faults: $(1): exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/$(1)$(EQUIV_TAG).out"; \
 	tail -5 $(EQUIV_DIR)/$(1)$(EQUIV_TAG).out; \
-	rm -f $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG).v; \
+	rm -f $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG).v $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG)_cut.v; \
 	if [ $$status -ne 1 ]; then echo "equiv_faults: $(1): the inverted gate was not found (exit $$status, not 1)"; exit 1; fi; \
 	echo "equiv_faults: $(1): fails as it should"
 endef
@@ -84,6 +103,11 @@ equiv_strict_faults: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT)
 
 equiv_strict_faults_cache_read: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT)
 	$(call equiv_fault,strict_cache_read,--cache-read,equiv_job_strict)
+
+# Both faults under the cut job, which finds each (exit 1).
+equiv_cut_faults: $(EQUIV_DIR)/in/net_cut.v $(EQUIV_FAULT)
+	$(call equiv_fault,cut_swapped,,equiv_job_strict,cut)
+	$(call equiv_fault,cut_cache_read,--cache-read,equiv_job_strict,cut)
 
 # A reference alone, at REF_OUT, from RTL_FILES.
 REF_OUT ?= $(EQUIV_DIR)/ref_only/ref.v
