@@ -553,7 +553,7 @@ Changes after freeze:
 * An assertion in the walker that every neighbour a lane takes from the row
   cache names one of its 320 pixels. The reason is the equivalence job's
   finding that the cache's 9-bit select can address past them, where the
-  RTL reads x (the row ``rtl_row_cache_select`` of the pending list). The
+  RTL reads x (a row of the pending list until run record r14). The
   assertion adds no logic: synthesis writes the same netlist byte for byte.
 * The row cache's read split into the low 256 and the top 64 pixels, so that
   a select past the last pixel reads a defined pixel (see Front end). The

@@ -139,3 +139,6 @@ Records of runs outside the layout flow:
   register by name, at dc7df83; it proves r11's placed and routed netlists
   register by register and names the points that the row cache's inverted
   gate feeds, without a verdict on them.
+* :doc:`r14_equivalence_cut`: the strict job on both designs cut at their
+  registers, at 8c87e94; it proves r11's placed and routed netlists and
+  finds the row cache's inverted gate, which closes the last pending row.
