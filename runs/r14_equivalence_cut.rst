@@ -83,5 +83,11 @@ equiv_strict_faults_cache_read``); both stay in as listed misses, out of
 CI. The bench on the placed netlist, which fails on the same gate, stays in
 CI too. Nothing in the RTL, the constraints, the layout or the GDS changed.
 
+``make signoff`` from a clean checkout of c1dd18d, the commit that records
+this run, rebuilt every stage to the GDS and ended with SIGNOFF PASS, 28
+checks passed, and the project's own checks passed, in 2,847 s at 8
+threads. Its final DEF, final netlist and placed DEF equal r11's byte for
+byte, so the figures of r09 to r11 stand.
+
 Not run: a fault in a clock gate's enable or in a register's clock
 connection, and the two faults on the routed netlist.
