@@ -2,7 +2,8 @@
 
 .PHONY: equiv equiv_faults equiv_faults_cache_read equiv_reference equiv_reference_fault
 .PHONY: equiv_strict equiv_strict_faults equiv_strict_faults_cache_read
-.PHONY: equiv_cut equiv_cut_faults
+.PHONY: equiv_cut equiv_cut_faults equiv_clock_faults
+.PHONY: equiv_strict_faults_clock_enable equiv_strict_faults_clock_bypass equiv_faults_clock_bypass
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real folder behind build/, with its inputs in
@@ -79,7 +80,7 @@ define equiv_fault
 	echo "equiv_faults: $(1): exit $$status after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/$(1)$(EQUIV_TAG).out"; \
 	tail -5 $(EQUIV_DIR)/$(1)$(EQUIV_TAG).out; \
 	rm -f $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG).v $(EQUIV_DIR)/in/$(1)$(EQUIV_TAG)_cut.v; \
-	if [ $$status -ne 1 ]; then echo "equiv_faults: $(1): the inverted gate was not found (exit $$status, not 1)"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "equiv_faults: $(1): the fault was not found (exit $$status, not 1)"; exit 1; fi; \
 	echo "equiv_faults: $(1): fails as it should"
 endef
 
@@ -108,6 +109,27 @@ equiv_strict_faults_cache_read: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT)
 equiv_cut_faults: $(EQUIV_DIR)/in/net_cut.v $(EQUIV_FAULT)
 	$(call equiv_fault,cut_swapped,,equiv_job_strict,cut)
 	$(call equiv_fault,cut_cache_read,--cache-read,equiv_job_strict,cut)
+
+# Faults of the clock gating. The gate before a clock gate's enable inverted
+# is found by the cut job, which has each enable as an output (exit 1).
+equiv_clock_faults: $(EQUIV_DIR)/in/net_cut.v $(EQUIV_FAULT)
+	$(call equiv_fault,cut_clock_enable,--clock-enable,equiv_job_strict,cut)
+
+# Listed misses, out of CI. The enable fault under the strict job: the
+# checker names the register that the gated flip-flops feed as a point that
+# differs, but ends without an answer (exit 2). A flip-flop's clock pin moved
+# from its clock gate's output to the gate's input, which the cut job cannot
+# see since it drops the clock pins: the strict job names that flip-flop's
+# clock as differing but ends without an answer (exit 2), and the replace job
+# ends without an answer too.
+equiv_strict_faults_clock_enable: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT)
+	$(call equiv_fault,strict_clock_enable,--clock-enable,equiv_job_strict)
+
+equiv_strict_faults_clock_bypass: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT)
+	$(call equiv_fault,strict_clock_bypass,--clock-bypass,equiv_job_strict)
+
+equiv_faults_clock_bypass: $(EQUIV_DIR)/in/net.v $(EQUIV_FAULT)
+	$(call equiv_fault,clock_bypass,--clock-bypass)
 
 # A reference alone, at REF_OUT, from RTL_FILES.
 REF_OUT ?= $(EQUIV_DIR)/ref_only/ref.v

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
-"""A copy of a gate-level netlist with one gate inverted: by default the gate
-before a tile-buffer write enable; with --cache-read, the first gate of the
+"""A copy of a gate-level netlist with one fault: by default the gate before a
+tile-buffer write enable inverted; with --cache-read, the first gate of the
 row cache's read multiplexers that a storage flip-flop of the cache drives
-and that has an inverting twin"""
+and that has an inverting twin, inverted; with --clock-enable, the gate that
+drives the enable of the first clock gate, in netlist order, whose driver
+has an inverting twin, inverted; with --clock-bypass, the clock pin of the
+first flip-flop under a clock gate moved from the gated clock to the clock
+gate's own clock input, so that the flip-flop loads in every cycle"""
 
 import re
 import sys
@@ -77,17 +81,95 @@ def cache_read_gate(text):
     sys.exit("no gate with an inverting twin reads the row cache's flip-flops")
 
 
+ICG = re.compile(r"^ICGx")
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+BUFFER = re.compile(r"^(BUF|CLKBUF|HB)")
+
+
+def drivers(cells):
+    """the cell that drives each net from its Y or GCLK pin"""
+    driven = {}
+    for cell in cells:
+        connections = pins(cell)
+        for pin in ("Y", "GCLK"):
+            if pin in connections:
+                driven[connections[pin]] = (cell, pin)
+    return driven
+
+
+def clock_enable_gate(text):
+    """the gate before the enable of the first clock gate whose driver has an
+    inverting twin"""
+    cells = list(CELL.finditer(text))
+    driven = drivers(cells)
+    for cell in cells:
+        if not ICG.match(cell.group(1)):
+            continue
+        enable = pins(cell).get("ENA")
+        gate = driven.get(enable, (None, None))[0]
+        if gate is not None and gate.group(1) in TWINS:
+            return gate, f"{enable}, the enable of {cell.group(3).strip()}"
+    sys.exit("no clock gate has an enable driven by a gate with an inverting twin")
+
+
+def clock_bypass(text):
+    """the first flip-flop whose clock comes from a clock gate's output,
+    through clock buffers or not, and the clock gate's input net; the text
+    with that flip-flop's clock pin moved to it"""
+    cells = list(CELL.finditer(text))
+    driven = drivers(cells)
+    for cell in cells:
+        if not FLOP.match(cell.group(1)):
+            continue
+        connections = pins(cell)
+        net = connections.get("CLK")
+        seen = 0
+        while net in driven and seen < 64:
+            source, pin = driven[net]
+            if pin == "GCLK":
+                break
+            if not BUFFER.match(source.group(1)):
+                net = None
+                break
+            net = pins(source).get("A")
+            seen += 1
+        if net not in driven or driven[net][1] != "GCLK":
+            continue
+        gate = driven[net][0]
+        root = pins(gate).get("CLK")
+        if not root:
+            continue
+        body = cell.group(4)
+        moved, count = re.subn(r"\.CLK\(([^()]*)\)", f".CLK({root} )", body)
+        if count != 1:
+            sys.exit(f"{cell.group(3).strip()} has {count} clock pins")
+        print(f"equiv_gate_swap: {cell.group(3).strip()} is clocked from {root.strip()}, "
+              f"the input of {gate.group(3).strip()}, not from its output")
+        return text[:cell.start(4)] + moved + text[cell.end(4):]
+    sys.exit("no flip-flop is clocked from a clock gate")
+
+
 def main():
     args = sys.argv[1:]
-    cache_read = "--cache-read" in args
-    args = [arg for arg in args if arg != "--cache-read"]
-    if len(args) != 2:
-        sys.exit("usage: equiv_gate_swap.py [--cache-read] NETLIST OUT")
+    modes = [arg for arg in args if arg.startswith("--")]
+    args = [arg for arg in args if not arg.startswith("--")]
+    if len(args) != 2 or len(modes) > 1 or not set(modes) <= {
+            "--cache-read", "--clock-enable", "--clock-bypass"}:
+        sys.exit("usage: equiv_gate_swap.py [--cache-read|--clock-enable|--clock-bypass] NETLIST OUT")
     netlist, out = args
     with open(netlist) as file:
         text = file.read()
 
-    gate, net = cache_read_gate(text) if cache_read else write_enable_gate(text)
+    if modes == ["--clock-bypass"]:
+        with open(out, "w") as file:
+            file.write(clock_bypass(text))
+        return
+    if modes == ["--cache-read"]:
+        gate, net = cache_read_gate(text)
+    elif modes == ["--clock-enable"]:
+        gate, net = clock_enable_gate(text)
+    else:
+        gate, net = write_enable_gate(text)
     kind, threshold, name = gate.group(1), gate.group(2), gate.group(3)
     if kind not in TWINS:
         sys.exit(f"{name.strip()} is a {kind}, which has no inverting twin here")
