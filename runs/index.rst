@@ -142,3 +142,6 @@ Records of runs outside the layout flow:
 * :doc:`r14_equivalence_cut`: the strict job on both designs cut at their
   registers, at 8c87e94; it proves r11's placed and routed netlists and
   finds the row cache's inverted gate, which closes the last pending row.
+* :doc:`r15_equivalence_clock_faults`: faults of the clock gating, at
+  27ec191; the cut job finds a clock gate's enable inverted, and no job
+  finds a flip-flop clocked past its clock gate (listed misses).
