@@ -42,6 +42,10 @@ Results
   without an answer (exit 2, 'budget-exhausted ... at 747 s'). A listed
   miss.
 
+CI passed from a clean clone of 27ec191 with an empty home folder: 7
+steps, 0 failed, in 14 minutes 27 seconds on 7 cores; its equivalence step,
+with the enable fault under the cut job, took 345 s.
+
 Outcome
 -------
 
