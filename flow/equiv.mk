@@ -2,7 +2,7 @@
 
 .PHONY: equiv equiv_faults equiv_faults_cache_read equiv_reference equiv_reference_fault
 .PHONY: equiv_strict equiv_strict_faults equiv_strict_faults_cache_read
-.PHONY: equiv_cut equiv_cut_faults equiv_clock_faults
+.PHONY: equiv_cut equiv_cut_faults equiv_clock_faults equiv_cut_refusals
 .PHONY: equiv_strict_faults_clock_enable equiv_strict_faults_clock_bypass equiv_faults_clock_bypass
 
 # The checker refuses a path through a symbolic link and inputs in its own
@@ -54,7 +54,9 @@ equiv_strict: $(EQUIV_DIR)/in/ref_bits.v
 # The cut job: the reference and the netlist cut at their registers, each
 # register's state an input and its next state an output, and each clock
 # gate's enable an output, so that a difference in the logic shows at a port
-# in the same cycle. The clock pins are the strict job's to judge.
+# in the same cycle. The next state of a register behind a clock gate holds
+# its state while the gate is closed, and every register's clock port and
+# edge must be the same in both designs, so the clock pins are judged too.
 $(EQUIV_DIR)/in/net_cut.v: $(EQUIV_DIR)/in/ref_bits.v tools/equiv_cut.py
 	$(call write_cut,$(EQUIV_DIR)/in/ref_bits.v,$(EQUIV_DIR)/in/net.v,$(EQUIV_DIR)/in/ref_cut.v,$@.tmp)
 	mv $@.tmp $@
@@ -110,18 +112,44 @@ equiv_cut_faults: $(EQUIV_DIR)/in/net_cut.v $(EQUIV_FAULT)
 	$(call equiv_fault,cut_swapped,,equiv_job_strict,cut)
 	$(call equiv_fault,cut_cache_read,--cache-read,equiv_job_strict,cut)
 
-# Faults of the clock gating. The gate before a clock gate's enable inverted
-# is found by the cut job, which has each enable as an output (exit 1).
+# Faults of the clock gating under the cut job, each found (exit 1): the
+# gate before a clock gate's enable inverted, which shows at that enable's
+# output; and a flip-flop's clock pin moved from its clock gate's output to
+# the gate's input, which shows at the flip-flop's next state, since the cut
+# job holds a register behind a closed gate at its state.
 equiv_clock_faults: $(EQUIV_DIR)/in/net_cut.v $(EQUIV_FAULT)
 	$(call equiv_fault,cut_clock_enable,--clock-enable,equiv_job_strict,cut)
+	$(call equiv_fault,cut_clock_bypass,--clock-bypass,equiv_job_strict,cut)
+
+# The cut script must refuse a netlist in which a flip-flop of clk is moved
+# to hclk, and one in which a flip-flop is clocked from a logic net, each
+# with its message (option:message, + for a space).
+EQUIV_CUT_REFUSALS := --clock-port:differs:+reference+P+edge+of+clk,+netlist+P+edge+of+hclk \
+    --clock-logic:traced+to+a+clock+port:+it+stops+at
+
+equiv_cut_refusals: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT) tools/equiv_cut.py
+	@rm -rf $(EQUIV_DIR)/refusals && mkdir -p $(EQUIV_DIR)/refusals
+	@for entry in $(EQUIV_CUT_REFUSALS); do \
+	    option=$${entry%%:*}; expect=$$(echo "$${entry#*:}" | tr + ' '); \
+	    out=$(EQUIV_DIR)/refusals/$$(echo $$option | tr -d '-'); \
+	    python3 $(EQUIV_FAULT) $$option $(EQUIV_DIR)/in/net.v $$out.v || exit 1; \
+	    if $(call write_cut,$(EQUIV_DIR)/in/ref_bits.v,$$out.v,$$out.ref_cut.v,$$out.cut.v) > $$out.log 2>&1; then \
+	        echo "equiv_cut_refusals: $$option: the netlist was cut, not refused"; exit 1; \
+	    fi; \
+	    grep -qF "$$expect" $$out.log || { echo "equiv_cut_refusals: $$option: refused without '$$expect', see $$out.log"; exit 1; }; \
+	    echo "equiv_cut_refusals: $$option: refused as it should: $$(tail -n 1 $$out.log)"; \
+	    rm -f $$out.v $$out.ref_cut.v $$out.cut.v; \
+	done
 
 # Listed misses, out of CI. The enable fault under the strict job: the
 # checker names the register that the gated flip-flops feed as a point that
-# differs, but ends without an answer (exit 2). A flip-flop's clock pin moved
-# from its clock gate's output to the gate's input, which the cut job cannot
-# see since it drops the clock pins: the strict job names that flip-flop's
-# clock as differing but ends without an answer (exit 2), and the replace job
-# ends without an answer too.
+# differs, but ends without an answer (exit 2). The moved clock pin under
+# the strict job: the checker names that flip-flop's clock as differing but
+# ends without an answer (exit 2); under the replace job there is no answer
+# either. The flip-flop that the fault moves, byte 0 of a chunk slot, loads
+# only while its slot is empty or as that byte is placed, both with and
+# without its clock gate, so the fault does not show at the block's ports:
+# a job that compares only the ports may rightly call it equal.
 equiv_strict_faults_clock_enable: $(EQUIV_DIR)/in/ref_bits.v $(EQUIV_FAULT)
 	$(call equiv_fault,strict_clock_enable,--clock-enable,equiv_job_strict)
 

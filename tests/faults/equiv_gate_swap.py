@@ -6,7 +6,12 @@ and that has an inverting twin, inverted; with --clock-enable, the gate that
 drives the enable of the first clock gate, in netlist order, whose driver
 has an inverting twin, inverted; with --clock-bypass, the clock pin of the
 first flip-flop under a clock gate moved from the gated clock to the clock
-gate's own clock input, so that the flip-flop loads in every cycle"""
+gate's own clock input, so that the flip-flop loads in every cycle; with
+--clock-bypass-cache, the same for the first storage flip-flop of the row
+cache; with --clock-port, the clock pin of the first flip-flop clocked from
+the clk port with no clock gate moved to the hclk port; with --clock-logic,
+the same flip-flop's clock pin moved to the net of its own D pin, which a
+logic gate drives"""
 
 import re
 import sys
@@ -112,14 +117,15 @@ def clock_enable_gate(text):
     sys.exit("no clock gate has an enable driven by a gate with an inverting twin")
 
 
-def clock_bypass(text):
-    """the first flip-flop whose clock comes from a clock gate's output,
-    through clock buffers or not, and the clock gate's input net; the text
-    with that flip-flop's clock pin moved to it"""
+def clock_bypass(text, prefix=""):
+    """the first flip-flop whose name starts with prefix and whose clock
+    comes from a clock gate's output, through clock buffers or not, and the
+    clock gate's input net; the text with that flip-flop's clock pin moved
+    to it"""
     cells = list(CELL.finditer(text))
     driven = drivers(cells)
     for cell in cells:
-        if not FLOP.match(cell.group(1)):
+        if not FLOP.match(cell.group(1)) or not cell.group(3).strip().startswith(prefix):
             continue
         connections = pins(cell)
         net = connections.get("CLK")
@@ -140,13 +146,41 @@ def clock_bypass(text):
         if not root:
             continue
         body = cell.group(4)
-        moved, count = re.subn(r"\.CLK\(([^()]*)\)", f".CLK({root} )", body)
+        moved, count = re.subn(r"\.CLK\(([^()]*)\)", lambda _: f".CLK({root} )", body)
         if count != 1:
             sys.exit(f"{cell.group(3).strip()} has {count} clock pins")
         print(f"equiv_gate_swap: {cell.group(3).strip()} is clocked from {root.strip()}, "
               f"the input of {gate.group(3).strip()}, not from its output")
         return text[:cell.start(4)] + moved + text[cell.end(4):]
-    sys.exit("no flip-flop is clocked from a clock gate")
+    sys.exit(f"no flip-flop{' of ' + prefix if prefix else ''} is clocked from a clock gate")
+
+
+def clock_port(text, to_data=False):
+    """the text with the clock pin of the first flip-flop that the clk port
+    clocks, through clock buffers and no clock gate, moved to the hclk port,
+    or with to_data to the net of the flip-flop's D pin"""
+    cells = list(CELL.finditer(text))
+    driven = drivers(cells)
+    for cell in cells:
+        if not FLOP.match(cell.group(1)):
+            continue
+        net = pins(cell).get("CLK")
+        seen = 0
+        while net in driven and seen < 64 and BUFFER.match(driven[net][0].group(1)):
+            net = pins(driven[net][0]).get("A")
+            seen += 1
+        if net is None or net.strip() != "clk":
+            continue
+        body = cell.group(4)
+        target = pins(cell).get("D") if to_data else "hclk"
+        if not target:
+            continue
+        moved, count = re.subn(r"\.CLK\(([^()]*)\)", lambda _: f".CLK({target})", body)
+        if count != 1:
+            sys.exit(f"{cell.group(3).strip()} has {count} clock pins")
+        print(f"equiv_gate_swap: {cell.group(3).strip()} is clocked from {target.strip()}, not from clk")
+        return text[:cell.start(4)] + moved + text[cell.end(4):]
+    sys.exit("no flip-flop is clocked from clk with no clock gate")
 
 
 def main():
@@ -154,15 +188,23 @@ def main():
     modes = [arg for arg in args if arg.startswith("--")]
     args = [arg for arg in args if not arg.startswith("--")]
     if len(args) != 2 or len(modes) > 1 or not set(modes) <= {
-            "--cache-read", "--clock-enable", "--clock-bypass"}:
-        sys.exit("usage: equiv_gate_swap.py [--cache-read|--clock-enable|--clock-bypass] NETLIST OUT")
+            "--cache-read", "--clock-enable", "--clock-bypass", "--clock-bypass-cache", "--clock-port",
+            "--clock-logic"}:
+        sys.exit("usage: equiv_gate_swap.py [--cache-read|--clock-enable|--clock-bypass|"
+                 "--clock-bypass-cache|--clock-port|--clock-logic] NETLIST OUT")
     netlist, out = args
     with open(netlist) as file:
         text = file.read()
 
-    if modes == ["--clock-bypass"]:
+    moved = {
+        "--clock-bypass": lambda: clock_bypass(text),
+        "--clock-bypass-cache": lambda: clock_bypass(text, CACHE_FLOP),
+        "--clock-port": lambda: clock_port(text),
+        "--clock-logic": lambda: clock_port(text, to_data=True),
+    }
+    if modes and modes[0] in moved:
         with open(out, "w") as file:
-            file.write(clock_bypass(text))
+            file.write(moved[modes[0]]())
         return
     if modes == ["--cache-read"]:
         gate, net = cache_read_gate(text)
