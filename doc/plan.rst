@@ -500,7 +500,7 @@ its north-east corner for the panel-link block. The core area is the
 synthesized cell area after scan plus the macro area (6,742 um2), divided by
 the starting utilization of 53%. No pin lies on the notch edges.
 
-We keep the bounding box square, so that both arms of the L reach equally far
+The bounding box is kept square, so that both arms of the L reach equally far
 and neither the path from the pixel pins on the west edge to the output pins
 in the south-east nor the lane buses across the inner corner are longer than
 the area asks. The box is widened only where the west arm could not hold the

@@ -12,7 +12,7 @@ of the row cache's gated clocks (``clknet_0_u_walker__*``), which route on the
 clock trunk layers M5 to M7, and its read buses. Of those layers only M6 runs
 horizontally, and it also carries the power straps.
 
-We tried padding the 5,280 row-cache cells in global placement, so that the
+This run padded the 5,280 row-cache cells in global placement, so that the
 cache spreads over more tracks, judged at global route from the same RTL and
 scripts as r04 (4 threads, from global placement on).
 

@@ -4,7 +4,7 @@ r12: the equivalence miss tried again
 The one open row of ``signoff/pending`` is the equivalence checker's. A
 gate of the row cache's read multiplexers, inverted in the placed netlist,
 ends without an answer (exit 2) where the proof should find a difference
-(exit 1). We tried it again at 995abaf, on the placed netlist of r11's
+(exit 1). It was run again at 995abaf, on the placed netlist of r11's
 build (``3_2_detail.odb``), with the jobs that ``make
 equiv_faults_cache_read`` and ``make equiv`` write. Since 995abaf both take
 ``EQUIV_KEYS=NAME``, which adds a committed set of trial keys to the job,

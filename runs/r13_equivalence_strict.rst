@@ -23,19 +23,19 @@ settings, outside make, showed two causes:
 * every flip-flop of the kit holds the complement of its data: its Liberty
   state is IQN, loaded with !D (DFFHQN, SDFH, DFFASRHQN alike). A
   four-register counter, synthesized alone and given a reference with
-  named one-bit registers, failed the strict job ('hit differs, with
-  registers that no name pairs') and passed it once ``polarity: either``
-  and ``controls: plain`` let registers hold the complement.
+  named one-bit registers, failed the strict job (a register's output
+  differed, with registers that no name paired) and passed it once two job
+  keys let registers hold the complement (``tools/README.rst`` names them).
 
-With named one-bit registers and ``polarity: either``, the lane's context
+With named one-bit registers and the complement allowed, the lane's context
 modeler, the row cache, the whole walker and a whole lane, each synthesized
 alone, passed the strict job in 1 to 60 s; the context modeler passed as
 well with a reference whose registers store the complement, in place of
-the polarity key. On the row cache synthesized alone, a gate of its read
+that key. On the row cache synthesized alone, a gate of its read
 multiplexers inverted was found (exit 1), since the unit's read port lies
 right behind it.
 
-On the whole design, names alone, or names with ``polarity: either``, left
+On the whole design, names alone, or names with the complement allowed, left
 1,460 to 3,473 registers of the synthesized or the placed netlist without a
 partner (hand runs, counts varying between runs). The checker's log counted
 about 10,000 registers as constant in its simulation, which its search by
@@ -72,20 +72,20 @@ target                                   outcome
 ======================================== =======================================
 ``make equiv``                           exit 0 after 17 s, mode replace
 ``make equiv_faults``                    exit 1 after 96 s (tile-buffer gate)
-``make equiv_strict``                    exit 0 after 15 s, 'mode strict,
-                                         register by register', all 16,214
+``make equiv_strict``                    exit 0 after 15 s, proved
+                                         register by register, all 16,214
                                          registers paired
 ``make equiv_strict_faults``             exit 1 after 14 s (tile-buffer gate)
-``make equiv_strict_faults_cache_read``  exit 2 after 51 s (row-cache gate):
-                                         '``u_walker.g_lane[3].g_entry[0]``
-                                         ``.g_place[0].nb_q[7]:data`` differs,
-                                         with registers that no name pairs'
+``make equiv_strict_faults_cache_read``  exit 2 after 51 s (row-cache gate),
+                                         naming ``u_walker.g_lane[3]``
+                                         ``.g_entry[0].g_place[0].nb_q[7]``'s
+                                         data as differing, with no verdict
 ======================================== =======================================
 
-With the trial key ``points`` (``search: points``, which drops the hints),
-the strict job ended on the row-cache gate with exit 2, 'under the pairs
-that names give, 16 compare points seem to differ and 0 are not decided',
-and listed the data pins of the 16 flip-flops ``nb_q[7]`` of the walker's
+With the trial keys ``points`` (a search by compare points, without the
+synthesis stages' guidance; ``tools/README.rst``), the strict job ended on
+the row-cache gate with exit 2, with 16 compare points that seemed to
+differ under the pairs that names give and none left undecided, and listed the data pins of the 16 flip-flops ``nb_q[7]`` of the walker's
 lane 3. A walk through the placed netlist from the inverted gate's output,
 through logic to the first flip-flop pins, reaches exactly these 16 data
 pins. The job took 106 s with the fault and 174 s without it, where it

@@ -57,9 +57,9 @@ target                               outcome
                                      enables, 46 registers kept
 ``make equiv_cut_faults``            tile-buffer gate: exit 1 after 113 s;
                                      row-cache read gate: exit 1 after 138 s,
-                                     'Found difference for PO:
+                                     a difference at the output
                                      ``cd_u_walker_g_lane_3__g_entry_0__``
-                                     ``g_place_0__nb_q_7_``', with 16 points
+                                     ``g_place_0__nb_q_7_``, with 16 points
                                      that differ, lane 3's ``nb_q[7]``
 ``make equiv_cut`` on the routed     exit 0 after 47 s
 netlist (``EQUIV_DB`` set to r11's

@@ -29,8 +29,8 @@ Results
 -------
 
 - ``make equiv_clock_faults``, the enable fault under the cut job: exit 1
-  after 19, 21 and 23 s in three runs, 'Found difference for PO:
-  ce_g_lane_0__u_lane_u_back_u_bytes_g_slot_0__u_gate_u_icg'.
+  after 19, 21 and 23 s in three runs, with a difference at the output
+  ``ce_g_lane_0__u_lane_u_back_u_bytes_g_slot_0__u_gate_u_icg``.
 - ``make equiv_strict_faults_clock_enable``: exit 2 after 59 s; the checker
   names lane 0's ``slot_done_q[0]`` as differing but gives no verdict. A
   listed miss.
@@ -39,8 +39,8 @@ Results
   listed miss.
 - ``make equiv_faults_clock_bypass``, the bypass under the replace job:
   stopped by hand after about 65 minutes of wall time; its output ends
-  without an answer (exit 2, 'budget-exhausted ... at 747 s'). A listed
-  miss.
+  without an answer (exit 2), its budget spent after 747 s of search. A
+  listed miss.
 
 CI passed from a clean clone of 27ec191 with an empty home folder: 7
 steps, 0 failed, in 14 minutes 27 seconds on 7 cores; its equivalence step,
