@@ -145,3 +145,7 @@ Records of runs outside the layout flow:
 * :doc:`r15_equivalence_clock_faults`: faults of the clock gating, at
   27ec191; the cut job finds a clock gate's enable inverted, and no job
   finds a flip-flop clocked past its clock gate (listed misses).
+* :doc:`r16_rebuild_and_clock_faults`: ``make signoff`` at 6d6b181 on a new
+  machine with an empty build folder (SIGNOFF PASS, figures unchanged), and
+  the cut job with clock pins judged, at 1e27120, which finds a flip-flop
+  clocked past its clock gate on the placed and routed netlists.
