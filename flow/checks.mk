@@ -239,13 +239,14 @@ bench_netlist: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) desi
 # write enable inverted leaves the output unknown; a gate of the row cache's
 # read multiplexers inverted makes a chunk differ from the model's; the gate
 # before a chunk slot's clock-gate enable inverted, and a row-cache storage
-# flip-flop clocked past its clock gate, leave the output unknown. The
+# flip-flop clocked past its clock gate, leave the output unknown; byte 0
+# of a chunk slot clocked by the other slot's gate makes a chunk differ. The
 # flip-flop that --clock-bypass moves, byte 0 of a chunk slot, is not among
 # them: it loads past its gate only while its slot is empty, so the fault
 # does not show at the ports, and the bench passes on it.
 GATE_FAULT := tests/faults/equiv_gate_swap.py
 BENCH_NETLIST_FAULTS := default:is+unknown --cache-read:differs --clock-enable:is+unknown \
-    --clock-bypass-cache:is+unknown
+    --clock-bypass-cache:is+unknown --clock-other-gate:differs
 
 bench_netlist_faults: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(GATE_FAULT)
 	@mkdir -p $(CHECKS_DIR)/faults

@@ -114,12 +114,14 @@ equiv_cut_faults: $(EQUIV_DIR)/in/net_cut.v $(EQUIV_FAULT)
 
 # Faults of the clock gating under the cut job, each found (exit 1): the
 # gate before a clock gate's enable inverted, which shows at that enable's
-# output; and a flip-flop's clock pin moved from its clock gate's output to
-# the gate's input, which shows at the flip-flop's next state, since the cut
+# output; a flip-flop's clock pin moved from its clock gate's output to the
+# gate's input, and the same flip-flop moved to the next clock gate's
+# output, each of which shows at the flip-flop's next state, since the cut
 # job holds a register behind a closed gate at its state.
 equiv_clock_faults: $(EQUIV_DIR)/in/net_cut.v $(EQUIV_FAULT)
 	$(call equiv_fault,cut_clock_enable,--clock-enable,equiv_job_strict,cut)
 	$(call equiv_fault,cut_clock_bypass,--clock-bypass,equiv_job_strict,cut)
+	$(call equiv_fault,cut_clock_other_gate,--clock-other-gate,equiv_job_strict,cut)
 
 # The cut script must refuse a netlist in which a flip-flop of clk is moved
 # to hclk, and one in which a flip-flop is clocked from a logic net, each

@@ -8,7 +8,9 @@ has an inverting twin, inverted; with --clock-bypass, the clock pin of the
 first flip-flop under a clock gate moved from the gated clock to the clock
 gate's own clock input, so that the flip-flop loads in every cycle; with
 --clock-bypass-cache, the same for the first storage flip-flop of the row
-cache; with --clock-port, the clock pin of the first flip-flop clocked from
+cache; with --clock-other-gate, the first flip-flop under a clock gate
+moved to the output of the next clock gate in netlist order; with
+--clock-port, the clock pin of the first flip-flop clocked from
 the clk port with no clock gate moved to the hclk port; with --clock-logic,
 the same flip-flop's clock pin moved to the net of its own D pin, which a
 logic gate drives"""
@@ -117,11 +119,12 @@ def clock_enable_gate(text):
     sys.exit("no clock gate has an enable driven by a gate with an inverting twin")
 
 
-def clock_bypass(text, prefix=""):
+def clock_bypass(text, prefix="", other_gate=False):
     """the first flip-flop whose name starts with prefix and whose clock
     comes from a clock gate's output, through clock buffers or not, and the
     clock gate's input net; the text with that flip-flop's clock pin moved
-    to it"""
+    to it, or with other_gate to the output of the next clock gate in
+    netlist order"""
     cells = list(CELL.finditer(text))
     driven = drivers(cells)
     for cell in cells:
@@ -145,12 +148,20 @@ def clock_bypass(text, prefix=""):
         root = pins(gate).get("CLK")
         if not root:
             continue
+        if other_gate:
+            gates = [other for other in cells if ICG.match(other.group(1))]
+            following = gates[(gates.index(gate) + 1) % len(gates)]
+            root = pins(following).get("GCLK")
+            if following is gate or not root:
+                sys.exit(f"no other clock gate than {gate.group(3).strip()}")
+            where = f"the output of {following.group(3).strip()}, not of {gate.group(3).strip()}"
+        else:
+            where = f"the input of {gate.group(3).strip()}, not from its output"
         body = cell.group(4)
         moved, count = re.subn(r"\.CLK\(([^()]*)\)", lambda _: f".CLK({root} )", body)
         if count != 1:
             sys.exit(f"{cell.group(3).strip()} has {count} clock pins")
-        print(f"equiv_gate_swap: {cell.group(3).strip()} is clocked from {root.strip()}, "
-              f"the input of {gate.group(3).strip()}, not from its output")
+        print(f"equiv_gate_swap: {cell.group(3).strip()} is clocked from {root.strip()}, {where}")
         return text[:cell.start(4)] + moved + text[cell.end(4):]
     sys.exit(f"no flip-flop{' of ' + prefix if prefix else ''} is clocked from a clock gate")
 
@@ -188,10 +199,10 @@ def main():
     modes = [arg for arg in args if arg.startswith("--")]
     args = [arg for arg in args if not arg.startswith("--")]
     if len(args) != 2 or len(modes) > 1 or not set(modes) <= {
-            "--cache-read", "--clock-enable", "--clock-bypass", "--clock-bypass-cache", "--clock-port",
-            "--clock-logic"}:
+            "--cache-read", "--clock-enable", "--clock-bypass", "--clock-bypass-cache", "--clock-other-gate",
+            "--clock-port", "--clock-logic"}:
         sys.exit("usage: equiv_gate_swap.py [--cache-read|--clock-enable|--clock-bypass|"
-                 "--clock-bypass-cache|--clock-port|--clock-logic] NETLIST OUT")
+                 "--clock-bypass-cache|--clock-other-gate|--clock-port|--clock-logic] NETLIST OUT")
     netlist, out = args
     with open(netlist) as file:
         text = file.read()
@@ -199,6 +210,7 @@ def main():
     moved = {
         "--clock-bypass": lambda: clock_bypass(text),
         "--clock-bypass-cache": lambda: clock_bypass(text, CACHE_FLOP),
+        "--clock-other-gate": lambda: clock_bypass(text, other_gate=True),
         "--clock-port": lambda: clock_port(text),
         "--clock-logic": lambda: clock_port(text, to_data=True),
     }
