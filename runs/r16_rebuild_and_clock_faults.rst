@@ -66,17 +66,20 @@ one of the 232 clock gates, all on clk; 8,058 more are on clk, 44 on hclk
 and 2 on tck, with the same port, edge and gate in the reference and in the
 placed and routed netlists.
 
-``tests/faults/equiv_gate_swap.py`` (1e27120) gains three faults:
+``tests/faults/equiv_gate_swap.py`` (1e27120) gains three faults, and a
+fourth at 68ab9ce:
 ``--clock-bypass-cache`` moves the clock pin of the row cache's first
 storage flip-flop, ``half_q[0]`` of half word 0, to its clock gate's input;
 ``--clock-port`` moves the first flip-flop on clk with no gate (lane 0's
 ``cur_byte_q[0]``) to the hclk port; ``--clock-logic`` moves the same
 flip-flop's clock pin to the net of its own D pin, which a logic gate
-drives. ``make equiv_clock_faults`` now runs the bypass fault of r15 under
-the cut job as well, ``make equiv_cut_refusals`` feeds the cut script the
+drives; ``--clock-other-gate`` moves byte 0 of lane 0's first chunk slot,
+the flip-flop of r15's bypass fault, to the output of the next clock gate,
+the second slot's. ``make equiv_clock_faults`` now runs the bypass fault of
+r15 and the other-gate fault under the cut job as well, ``make equiv_cut_refusals`` feeds the cut script the
 two clock-port faults, and ``make bench_netlist_faults`` runs the bench
-(the ctxdist run) on the clock-gate enable fault and on the row-cache
-bypass. All three targets are in CI.
+(the ctxdist run) on the clock-gate enable fault, on the row-cache bypass
+and on the other-gate fault. All three targets are in CI.
 
 Results
 -------
@@ -91,13 +94,14 @@ job                               placed                  routed
 cut job, no fault                 exit 0, 38 s            exit 0, 39 and 40 s
 cut, tile-buffer gate inverted    exit 1, 96 s            exit 1, 92 s
 cut, row-cache read gate inverted exit 1, 28 s            exit 1, 24 s
-cut, clock-gate enable inverted   exit 1, 78 s            exit 1, 73 and 84 s
-cut, byte 0 past its clock gate   exit 1, 60 s            exit 1, 55 and 67 s
+cut, clock-gate enable inverted   exit 1, 74 and 78 s     exit 1, 73, 82 and 84 s
+cut, byte 0 past its clock gate   exit 1, 55 and 60 s     exit 1, 55, 63 and 67 s
+cut, byte 0 on the other gate     exit 1, 56 s            exit 1, 56 s
 cut script, flip-flop on hclk     refused                 refused
 cut script, clock from logic net  refused                 refused
 bench, clock-gate enable inverted BENCH FAIL              BENCH FAIL
-bench, row-cache flip-flop past   BENCH FAIL              BENCH FAIL
-its clock gate
+bench, row-cache flip-flop bypass BENCH FAIL              BENCH FAIL
+bench, byte 0 on the other gate   BENCH FAIL              BENCH FAIL
 ================================= ======================= =======================
 
 CI from a clean clone of 1e27120 with an empty home folder passed: 7
@@ -112,7 +116,9 @@ differs: reference P edge of clk, netlist P edge of hclk' and '... can't be
 traced to a clock port: it stops at \\g_lane[0].u_lane._06602_'. The bench
 on both clock faults fails with 'm_axis_enc_tvalid is unknown' (at 29.7 ns
 for the enable fault, 1,677.3 ns for the row-cache flip-flop), on the
-placed and on the routed netlist. The enable fault takes the cut job longer
+placed and on the routed netlist; on the other-gate fault it fails with
+'tile 0 lane 0 chunk 0 differs' at 1,547.3 ns, since byte 0 is then not
+loaded when it is placed. The enable fault takes the cut job longer
 than in r15 (50 to 84 s against 19 to 23 s), since the enables now also
 enter 8,064 next-state outputs. The tile-buffer and row-cache faults of r14
 are still found.
@@ -144,4 +150,5 @@ changed. Listed misses, out of CI, unchanged: ``equiv_faults_cache_read``,
 ``equiv_strict_faults_clock_bypass`` and ``equiv_faults_clock_bypass``.
 
 Not run: the listed misses on the routed netlist; the bench runs other than
-ctxdist on the two clock faults; a flip-flop moved onto another clock gate.
+ctxdist on the clock faults; a flip-flop moved to another clock gate, or
+past its gate, in units other than the byte packer and the row cache.
