@@ -107,7 +107,9 @@ bench, byte 0 on the other gate   BENCH FAIL              BENCH FAIL
 CI from a clean clone of 1e27120 with an empty home folder passed: 7
 steps, 0 failed, in 16 minutes 32 seconds on 7 cores; in its equivalence
 step (394 s) the enable fault was found after 50 s, the bypass after 56 s,
-and both refusals were seen.
+and both refusals were seen. From a clean clone of 3cac263, with the
+other-gate fault in, CI passed again: 7 steps, 0 failed, in 16 minutes 32
+seconds on 7 cores, its equivalence step 436 s.
 
 The cut job finds the moved flip-flop by a difference at the output
 ``cd_g_lane_0__u_lane_u_back_u_bytes_g_slot_0__byte_q_0__0_``. The two
