@@ -144,6 +144,27 @@ bumps_check: $(BUILD)/2_5_grid.odb flow/bumps.tcl
 	    || { echo "bumps_check: $(BUMPS_TOML) does not match the grid of this outline; run make bumps and commit it"; exit 1; }
 	@echo "bumps_check: $(BUMPS_TOML) matches the grid"
 
+# Static IR drop with the chip's bump grid offset from the block's origin,
+# each offset in a sign-off run of the drop alone (x_y in um, VDD grid).
+IR_OFFSETS ?= 25_0 0_25 25_25 12.5_12.5
+IR_OFFSET_DIR := $(BUILD)/ir_offsets
+
+.PHONY: ir_offsets
+ir_offsets: $(foreach offset,$(IR_OFFSETS),$(IR_OFFSET_DIR)/$(offset).txt)
+	@cat $^
+
+$(IR_OFFSET_DIR)/%.txt: $(BUILD)/2_5_grid.odb $(BUILD)/final.gds flow/bumps.tcl signoff/musanze_enc.toml
+	@mkdir -p $(IR_OFFSET_DIR)
+	$(call run_layout,flow/bumps.tcl,bumps_$*,BUMPS_TOML=$(IR_OFFSET_DIR)/$*.toml BUMP_OFFSET="$(subst _, ,$*)")
+	signoff run signoff/musanze_enc.toml --only ir -j 2 -D bumps=$(IR_OFFSET_DIR)/$*.toml \
+	    --out build/signoff/ir_offset_$* > $(IR_OFFSET_DIR)/$*.log 2>&1 || true
+	@python3 -c 'import json, sys; \
+	    items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]; \
+	    [print(sys.argv[2], item["name"], item["status"], item["text"]) for item in items]' \
+	    build/signoff/ir_offset_$*/report.json "offset $*:" > $@.new
+	@grep -q "drop/VDD" $@.new && grep -q "drop/VSS" $@.new || { echo "$*: no drop per net in the report"; exit 1; }
+	@mv $@.new $@
+
 clean:
 	rm -rf $(BUILD)
 

@@ -1,6 +1,10 @@
 # Sign-off of musanze_enc, one flat block
-include = ["signoff/musanze_enc.limits.toml", "signoff/musanze_enc.bumps.toml"]
+include = ["signoff/musanze_enc.limits.toml", "$bumps"]
 design = "design.json"
+
+# feed points of the bumps, from flow/bumps.tcl
+[vars]
+bumps = "signoff/musanze_enc.bumps.toml"
 
 [files]
 synth = "build/musanze_enc/1_synth.v"
