@@ -261,3 +261,37 @@ bench_netlist_faults: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILE
 	    echo "$$name: fails as it should: $$(grep -m1 "$$expect" $$out.log)"; \
 	    rm -f $$out.v; \
 	done
+
+# Which of the bench's runs fail on each gate fault, on the netlist of SIM_DB,
+# with the fault that the ports cannot show (--clock-bypass) among them. A
+# run that passes on a fault is reported, not judged; a run that ends
+# without a verdict fails the target.
+FAULT_MATRIX_DIR := $(CHECKS_DIR)/fault_matrix
+FAULT_MATRIX := $(foreach entry,$(BENCH_NETLIST_FAULTS) --clock-bypass:,$(firstword $(subst :, ,$(entry))))
+
+.PHONY: bench_netlist_fault_matrix
+bench_netlist_fault_matrix: $(foreach option,$(FAULT_MATRIX),$(FAULT_MATRIX_DIR)/$(subst -,,$(option)).txt)
+	@cat $^
+
+$(FAULT_MATRIX_DIR)/%.txt: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(GATE_FAULT)
+	@rm -rf $(FAULT_MATRIX_DIR)/$* && mkdir -p $(FAULT_MATRIX_DIR)/$*
+	@option=$$(for o in $(FAULT_MATRIX); do [ "$$(echo $$o | tr -d '-')" = "$*" ] && echo $$o; done); \
+	[ -n "$$option" ] || { echo "$*: no such fault"; exit 1; }; \
+	out=$(FAULT_MATRIX_DIR)/$*; \
+	python3 $(GATE_FAULT) $$(echo $$option | sed 's/^default$$//') $(SIM_NETLIST) $$out/net.v || exit 1; \
+	failed=0; total=0; \
+	for entry in $(BENCH_RUNS); do \
+	    args=$$(echo $$entry | tr '~' ' '); name=$$(echo $$entry | tr -c 'a-z0-9_\n' '_' | sed 's/^_*//'); \
+	    log=$$out/$$name.log; total=$$((total + 1)); \
+	    if $(call bench_on_netlist,$$out/net.v,$$out/bench.f,$$args,$$log); then \
+	        echo "$*: $$args: passed" >> $@.new; \
+	    else \
+	        tail -n 1 $$log | grep -q "^BENCH FAIL\|^BENCH PASS" \
+	            || { echo "$*: $$args: no verdict, see $$log"; exit 1; }; \
+	        failed=$$((failed + 1)); \
+	        echo "$*: $$args: failed: $$(grep -m1 "^ERROR" $$log | cut -c1-100)" >> $@.new; \
+	    fi; \
+	done; \
+	echo "$*: $$failed of $$total runs fail" >> $@.new; \
+	rm -f $$out/net.v; \
+	mv $@.new $@
