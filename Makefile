@@ -145,7 +145,8 @@ bumps_check: $(BUILD)/2_5_grid.odb flow/bumps.tcl
 	@echo "bumps_check: $(BUMPS_TOML) matches the grid"
 
 # Static IR drop with the chip's bump grid offset from the block's origin,
-# each offset in a sign-off run of the drop alone (x_y in um, VDD grid).
+# each offset in a sign-off run of the drop alone (x_y in um, VDD grid, each
+# from 0 up to the 50 um pitch).
 IR_OFFSETS ?= 25_0 0_25 25_25 12.5_12.5
 IR_OFFSET_DIR := $(BUILD)/ir_offsets
 

@@ -20,6 +20,11 @@ set offset_y 0.0
 if {[info exists ::env(BUMP_OFFSET)]} {
     lassign $::env(BUMP_OFFSET) offset_x offset_y
 }
+foreach offset [list $offset_x $offset_y] {
+    if {![string is double -strict $offset] || $offset < 0 || $offset >= $bump_pitch} {
+        fail "bump grid offset $offset is not a number from 0 up to $bump_pitch um"
+    }
+}
 
 read_kit
 read_db $build/2_5_grid.odb
