@@ -125,6 +125,22 @@ x and y) through its M8 and M9 mesh. M8 and M9 carry power only. Signals use
 M1 to M7. The notch at the north-east corner is free for the panel-link block,
 with no pins, cells or routing of ours in it.
 
+On the workload (a full-rate stream, about six bins per pixel) the block
+draws 47.1 mW at TT and 0.7 V, 26 mW of it counted for the macros at their
+specified figures. The static drop is signed off with the VDD bump grid on
+the block's origin, where 8 VDD pads and 14 VSS pads lie wholly over the L:
+2.08% (14.6 mV) on VDD and 1.16% (8.1 mV) on VSS, against 2.4% at this power
+(run records r16 and r17). Each VDD pad then carries about 8.4 mA.
+
+The drop depends on where the chip's bump grid falls on the block. At 47
+other offsets, sampled on a 10 um grid and more finely near the worst, the
+drop stayed within the limit on both nets, at worst 2.27% on VDD (VDD grid
+offset by 0 and 45 um) and 2.25% on VSS (20 and 32.5 um), see r17. Offsets
+between the samples were not run. The block should be placed with its
+origin on a VDD bump site, as signed off; for any other offset, ``make
+ir_offsets IR_OFFSETS=x_y`` runs sign-off's drop check with the bumps
+there.
+
 Test floor
 ----------
 

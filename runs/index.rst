@@ -149,3 +149,7 @@ Records of runs outside the layout flow:
   machine with an empty build folder (SIGNOFF PASS, figures unchanged), and
   the cut job with clock pins judged, at 1e27120, which finds a flip-flop
   clocked past its clock gate on the placed and routed netlists.
+* :doc:`r17_bump_offsets_and_fault_runs`: sign-off's static drop with the
+  chip's bump grid at 47 offsets from the block's origin, at 427d4f1 (all
+  within the limit, at worst 2.27%), and all twelve bench runs on the routed
+  netlist with each gate fault, at e94922a.
