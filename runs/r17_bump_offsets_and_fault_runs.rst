@@ -141,6 +141,22 @@ The target fails on a bad input: with the cell models replaced by an empty
 file, the run ended without a verdict and the target stopped ('no verdict,
 see ...'), and an unknown fault option stopped it at the fault script.
 
+Sign-off and CI after the change
+--------------------------------
+
+With the bump file read from the variable, ``signoff run
+signoff/musanze_enc.toml -j 4`` on r16's routed database at 8233a35 ended
+as before, in 53 minutes beside CI::
+
+    PASS  ir           2 of 2 items passed, 1813 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS musanze_enc: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+
+Its figures equal those of ``runs/signoff.csv``. CI from a clean clone of
+8233a35 with an empty home folder passed: 7 steps, 0 failed, in 19 minutes
+31 seconds on 7 cores while that sign-off run took the other 8.
+
 Not run
 -------
 
