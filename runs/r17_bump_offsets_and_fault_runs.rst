@@ -131,6 +131,10 @@ byte 0 on the other slot's gate     11 of 12         an unknown output beat
 byte 0 past its gate (r15)          0 of 12          none
 =================================== ================ =====================================
 
+On the placed netlist (``3_1_stitch.odb``, as CI runs the bench), at
+0bf4ade in 59 s at ``-j6``, the counts were the same for every fault, and
+the same run passed.
+
 The run that passes on three of the faults is the BIST run with a planted
 macro fault, which codes no tile: its log ends with no chunk and no tile
 seen on the output. The byte-0 bypass passes every run, on the routed
@@ -161,5 +165,4 @@ Not run
 -------
 
 Offsets between the sampled ones; a dynamic drop; a chip's own grid and
-package between the bumps and the supply; the fault matrix on the placed
-netlist.
+package between the bumps and the supply.
