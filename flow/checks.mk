@@ -295,3 +295,74 @@ $(FAULT_MATRIX_DIR)/%.txt: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH
 	echo "$*: $$failed of $$total runs fail" >> $@.new; \
 	rm -f $$out/net.v; \
 	mv $@.new $@
+
+# Random runs of the bench on the RTL. For each seed, model/gen_random.py
+# writes a stream of tiles of random kinds (noise, flat, checkerboard,
+# spikes, quiet noise, wrapping ramps, bands, radiograph windows and extreme
+# values), some of them malformed as the input rules allow, and the bench
+# runs it at full rate and with random input gaps and output stalls. A run
+# passes only with exit code 0, no ERROR line and BENCH PASS as its last
+# line. RANDOM_SEEDS picks the seeds (CI runs the first 100).
+RANDOM_SEEDS ?= $(shell seq 1 100)
+RANDOM_TILES ?= 6
+RANDOM_DIR := $(CHECKS_DIR)/bench_random
+RANDOM_MODEL := model/gen_random.py model/gen_cases.py model/musanze_model.py
+
+# $(1) the folder, $(2) the cases' folder; writes the file list and the runs
+define random_rows
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_NETLIST_SUFFIX) > $(1)/bench.f && \
+	for seed in $(RANDOM_SEEDS); do \
+	    for test in random random_stalls; do \
+	        echo "+test=$$test +seed=$$seed +case_dir=$(abspath $(2))/seed_$$seed"; \
+	    done; \
+	done > $(1)/runs.txt
+endef
+
+# $(1) the folder; prints one line a failed run and the count, and fails
+# unless every run passed
+define random_judge
+	total=0; passed=0; \
+	while read -r args; do \
+	    total=$$((total + 1)); log=$(1)/logs/$$total.log; \
+	    if [ "$$(cat $(1)/logs/$$total.status 2>/dev/null)" = "0" ] && [ -f $$log ] \
+	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "^ERROR" $$log; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "bench_random: $$args: failed, see $$log"; grep -m 2 "^ERROR\|BENCH FAIL" $$log 2>/dev/null; \
+	    fi; \
+	done < $(1)/runs.txt; \
+	echo "FIGURE bench_random_runs_passed $$passed of $$total"; \
+	[ $$total -gt 0 ] && [ $$passed -eq $$total ]
+endef
+
+.PHONY: bench_random bench_random_fault
+bench_random: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL)
+	@rm -rf $(RANDOM_DIR) && mkdir -p $(RANDOM_DIR)/cases
+	@printf '%s\n' $(RANDOM_SEEDS) | $(PIN) xargs -P $(THREADS) -n 4 python3 model/gen_random.py \
+	    --out $(RANDOM_DIR)/cases --tiles $(RANDOM_TILES) --malformed > $(RANDOM_DIR)/cases.txt \
+	    || { echo "bench_random: the model could not write the cases"; exit 1; }
+	@$(call random_rows,$(RANDOM_DIR),$(RANDOM_DIR)/cases)
+	@$(call simulate_batch,$(RANDOM_DIR)/bench.f,$(BENCH_TOP),$(RANDOM_DIR)/runs.txt,$(RANDOM_DIR)/logs,$(RANDOM_DIR)/batch.log) \
+	    || { echo "bench_random: the simulator stopped, see $(RANDOM_DIR)/batch.log"; exit 1; }
+	@$(call random_judge,$(RANDOM_DIR))
+
+# The same runs of one seed with one payload byte of the expected chunks
+# changed must fail, each with a chunk that differs.
+RANDOM_FAULT_DIR := $(CHECKS_DIR)/faults/bench_random
+
+bench_random_fault: RANDOM_SEEDS := 3
+bench_random_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL) tests/faults/chunk_byte.py
+	@rm -rf $(RANDOM_FAULT_DIR) && mkdir -p $(RANDOM_FAULT_DIR)/cases
+	@python3 model/gen_random.py --out $(RANDOM_FAULT_DIR)/cases --tiles $(RANDOM_TILES) --malformed $(RANDOM_SEEDS) \
+	    > $(RANDOM_FAULT_DIR)/cases.txt || { echo "bench_random_fault: the model could not write the case"; exit 1; }
+	@python3 tests/faults/chunk_byte.py $(RANDOM_FAULT_DIR)/cases/seed_$(RANDOM_SEEDS)/chunks.hex
+	@$(call random_rows,$(RANDOM_FAULT_DIR),$(RANDOM_FAULT_DIR)/cases)
+	@$(call simulate_batch,$(RANDOM_FAULT_DIR)/bench.f,$(BENCH_TOP),$(RANDOM_FAULT_DIR)/runs.txt,$(RANDOM_FAULT_DIR)/logs,$(RANDOM_FAULT_DIR)/batch.log) \
+	    || { echo "bench_random_fault: the simulator stopped, see $(RANDOM_FAULT_DIR)/batch.log"; exit 1; }
+	@if ( $(call random_judge,$(RANDOM_FAULT_DIR)) ) > $(RANDOM_FAULT_DIR)/judge.txt; then \
+	    echo "bench_random_fault: the runs passed with a changed chunk"; exit 1; fi
+	@for run in 1 2; do \
+	    grep -q "chunk [0-9]* differs" $(RANDOM_FAULT_DIR)/logs/$$run.log \
+	        || { echo "bench_random_fault: run $$run failed without a chunk that differs, see $(RANDOM_FAULT_DIR)/logs/$$run.log"; exit 1; }; \
+	done
+	@echo "bench_random_fault: fails as it should: $$(grep -m1 'FIGURE' $(RANDOM_FAULT_DIR)/judge.txt)"

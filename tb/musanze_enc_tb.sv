@@ -271,6 +271,15 @@ module musanze_enc_tb;
         folder = {"tests/cases/", name, "/"};
         case_name = name;
 
+        // A generated case from another folder, for the random runs
+        if (name == "random") begin
+            if (!$value$plusargs("case_dir=%s", folder)) begin
+                stop_on_error("a random run needs +case_dir=FOLDER");
+                return;
+            end
+            folder = {folder, "/"};
+        end
+
         // Markers in bits that the format keeps at zero show a file that was not read.
         for (int i = 0; i < MAX_BEATS; i++) begin
             beat_mem[i] = {2'b11, 66'd0};
@@ -1535,10 +1544,11 @@ module musanze_enc_tb;
             "edges": load_case("edges");
             "malformed": load_case("malformed");
             "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist": load_case("short");
+            "random", "random_stalls": load_case("random");
             "bist_fault": case_name = "none";
             default: stop_on_error($sformatf("unknown test '%s'", test_name));
         endcase
-        if (test_name == "stalls") begin
+        if (test_name == "stalls" || test_name == "random_stalls") begin
             random_state[INPUT_STREAM] = 32'h9E37_79B9 ^ seed;
             random_state[OUTPUT_STREAM] = 32'h7F4A_7C15 ^ (seed << 8);
             input_gaps = 1'b1;
@@ -1555,7 +1565,7 @@ module musanze_enc_tb;
                 closing_counts(0, case_errors);
             end
             "malformed": run_malformed();
-            "stalls": begin
+            "stalls", "random", "random_stalls": begin
                 run_stream();
                 closing_counts(0, case_errors);
             end
