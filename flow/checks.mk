@@ -302,15 +302,17 @@ $(FAULT_MATRIX_DIR)/%.txt: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH
 # values), some of them malformed as the input rules allow, and the bench
 # runs it at full rate and with random input gaps and output stalls. A run
 # passes only with exit code 0, no ERROR line and BENCH PASS as its last
-# line. RANDOM_SEEDS picks the seeds (CI runs the first 100).
+# line. RANDOM_SEEDS picks the seeds (CI runs the first 100), and
+# RANDOM_DESIGN the design, the RTL unless a netlist is named.
 RANDOM_SEEDS ?= $(shell seq 1 100)
+RANDOM_DESIGN ?= $(RTL_FILES)
 RANDOM_TILES ?= 6
 RANDOM_DIR := $(CHECKS_DIR)/bench_random
 RANDOM_MODEL := model/gen_random.py model/gen_cases.py model/musanze_model.py
 
 # $(1) the folder, $(2) the cases' folder; writes the file list and the runs
 define random_rows
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_NETLIST_SUFFIX) > $(1)/bench.f && \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RANDOM_DESIGN) $(BENCH_NETLIST_SUFFIX) > $(1)/bench.f && \
 	for seed in $(RANDOM_SEEDS); do \
 	    for test in random random_stalls; do \
 	        echo "+test=$$test +seed=$$seed +case_dir=$(abspath $(2))/seed_$$seed"; \
@@ -336,7 +338,7 @@ define random_judge
 endef
 
 .PHONY: bench_random bench_random_fault
-bench_random: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL)
+bench_random: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIGN) $(RANDOM_MODEL)
 	@rm -rf $(RANDOM_DIR) && mkdir -p $(RANDOM_DIR)/cases
 	@printf '%s\n' $(RANDOM_SEEDS) | $(PIN) xargs -P $(THREADS) -n 4 python3 model/gen_random.py \
 	    --out $(RANDOM_DIR)/cases --tiles $(RANDOM_TILES) --malformed > $(RANDOM_DIR)/cases.txt \
@@ -351,7 +353,7 @@ bench_random: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDO
 RANDOM_FAULT_DIR := $(CHECKS_DIR)/faults/bench_random
 
 bench_random_fault: RANDOM_SEEDS := 3
-bench_random_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL) tests/faults/chunk_byte.py
+bench_random_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIGN) $(RANDOM_MODEL) tests/faults/chunk_byte.py
 	@rm -rf $(RANDOM_FAULT_DIR) && mkdir -p $(RANDOM_FAULT_DIR)/cases
 	@python3 model/gen_random.py --out $(RANDOM_FAULT_DIR)/cases --tiles $(RANDOM_TILES) --malformed $(RANDOM_SEEDS) \
 	    > $(RANDOM_FAULT_DIR)/cases.txt || { echo "bench_random_fault: the model could not write the case"; exit 1; }

@@ -153,3 +153,6 @@ Records of runs outside the layout flow:
   chip's bump grid at 47 offsets from the block's origin, at 427d4f1 (all
   within the limit, at worst 2.27%), and all twelve bench runs on the routed
   netlist with each gate fault, at e94922a.
+* :doc:`r18_random_bench`: random runs of the bench, at 311e0ab; 4,000
+  runs of 2,000 random streams with malformed tiles pass on the RTL, and
+  400 runs of 200 of them on the final netlist.
