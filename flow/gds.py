@@ -60,5 +60,9 @@ for name, number in cuts.items():
     if index is None or top.begin_shapes_rec(index).at_end():
         stop(f"no {name} shapes under the top cell")
 
-layout.write(gds)
+# Without dates in the headers the same DEF gives the same file, byte for byte.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds, save)
 print(f"gds: wrote {gds}")
