@@ -94,6 +94,18 @@ b97a1d42d726a298): the two files have the same size and differ in 2,432
 bytes, all in the modification and access dates that the GDS writer puts
 into the library and each structure header.
 
+Since 11fe549 the GDS is written without those dates. Two runs of the GDS
+step on that DEF gave the same file (0ae8390db69ccb12), and ``make
+signoff`` at 11fe549 on the same build folder, which redid only the GDS,
+ended in 49 minutes with::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS musanze_enc: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+
+with the figures of ``runs/signoff.csv`` unchanged and the own checks
+passed.
+
 CI from a clean clone of 311e0ab with an empty home folder, on seven cores
 beside the rebuild: 8 steps, 0 failed, about 18 minutes, the random runs'
 step 33 s of it.
