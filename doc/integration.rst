@@ -132,6 +132,13 @@ the block's origin, where 8 VDD pads and 14 VSS pads lie wholly over the L:
 2.08% (14.6 mV) on VDD and 1.16% (8.1 mV) on VSS, against 2.4% at this power
 (run records r16 and r17). Each VDD pad then carries about 8.4 mA.
 
+The limit is 3% of the supply per rail at 1.25 times the workload's power,
+and drops in a hierarchy add. The block's own VDD drop is 2.6% at that
+power, so whatever the chip adds between its bumps and the block's M9
+straps (bump resistance and any redistribution) must stay within 0.4% of the
+supply, 2.8 mV, at 1.25 times the workload, or 0.32% (2.2 mV) at the
+workload itself.
+
 The drop depends on where the chip's bump grid falls on the block. At 47
 other offsets, sampled on a 10 um grid and more finely near the worst, the
 drop stayed within the limit on both nets, at worst 2.27% on VDD (VDD grid

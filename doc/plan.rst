@@ -567,7 +567,9 @@ VDD node is lane 2's context macro at the east edge (198.3, 31.8 um), about
 50 um from the nearest VDD pad at (150, 50 um), because the pads at x = 200
 um overhang the outline. With the bump grid offset from the origin, the
 number of pads over the L changes, and r17 gives the drop at sampled
-offsets.
+offsets. Drops add across a hierarchy, so the 0.32% left on VDD at the
+workload (0.4% at 1.25 times) is what the chip may add above the block's
+straps, which the integration notes state.
 
 RTL freeze
 ----------
