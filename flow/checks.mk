@@ -310,18 +310,19 @@ RANDOM_TILES ?= 6
 RANDOM_DIR := $(CHECKS_DIR)/bench_random
 RANDOM_MODEL := model/gen_random.py model/gen_cases.py model/musanze_model.py
 
-# $(1) the folder, $(2) the cases' folder; writes the file list and the runs
+# $(1) the folder, $(2) the cases' folder, $(3) the runs of each seed, $(4)
+# the seeds; writes the file list and the runs
 define random_rows
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RANDOM_DESIGN) $(BENCH_NETLIST_SUFFIX) > $(1)/bench.f && \
-	for seed in $(RANDOM_SEEDS); do \
-	    for test in random random_stalls; do \
+	for seed in $(4); do \
+	    for test in $(3); do \
 	        echo "+test=$$test +seed=$$seed +case_dir=$(abspath $(2))/seed_$$seed"; \
 	    done; \
 	done > $(1)/runs.txt
 endef
 
-# $(1) the folder; prints one line a failed run and the count, and fails
-# unless every run passed
+# $(1) the folder, $(2) the target; prints one line a failed run and the
+# count, and fails unless every run passed
 define random_judge
 	total=0; passed=0; \
 	while read -r args; do \
@@ -330,10 +331,10 @@ define random_judge
 	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "^ERROR" $$log; then \
 	        passed=$$((passed + 1)); \
 	    else \
-	        echo "bench_random: $$args: failed, see $$log"; grep -m 2 "^ERROR\|BENCH FAIL" $$log 2>/dev/null; \
+	        echo "$(2): $$args: failed, see $$log"; grep -m 2 "^ERROR\|BENCH FAIL" $$log 2>/dev/null; \
 	    fi; \
 	done < $(1)/runs.txt; \
-	echo "FIGURE bench_random_runs_passed $$passed of $$total"; \
+	echo "FIGURE $(2)_runs_passed $$passed of $$total"; \
 	[ $$total -gt 0 ] && [ $$passed -eq $$total ]
 endef
 
@@ -343,10 +344,10 @@ bench_random: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIGN) $(R
 	@printf '%s\n' $(RANDOM_SEEDS) | $(PIN) xargs -P $(THREADS) -n 4 python3 model/gen_random.py \
 	    --out $(RANDOM_DIR)/cases --tiles $(RANDOM_TILES) --malformed > $(RANDOM_DIR)/cases.txt \
 	    || { echo "bench_random: the model could not write the cases"; exit 1; }
-	@$(call random_rows,$(RANDOM_DIR),$(RANDOM_DIR)/cases)
+	@$(call random_rows,$(RANDOM_DIR),$(RANDOM_DIR)/cases,random random_stalls,$(RANDOM_SEEDS))
 	@$(call simulate_batch,$(RANDOM_DIR)/bench.f,$(BENCH_TOP),$(RANDOM_DIR)/runs.txt,$(RANDOM_DIR)/logs,$(RANDOM_DIR)/batch.log) \
 	    || { echo "bench_random: the simulator stopped, see $(RANDOM_DIR)/batch.log"; exit 1; }
-	@$(call random_judge,$(RANDOM_DIR))
+	@$(call random_judge,$(RANDOM_DIR),bench_random)
 
 # The same runs of one seed with one payload byte of the expected chunks
 # changed must fail, each with a chunk that differs.
@@ -358,13 +359,65 @@ bench_random_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIG
 	@python3 model/gen_random.py --out $(RANDOM_FAULT_DIR)/cases --tiles $(RANDOM_TILES) --malformed $(RANDOM_SEEDS) \
 	    > $(RANDOM_FAULT_DIR)/cases.txt || { echo "bench_random_fault: the model could not write the case"; exit 1; }
 	@python3 tests/faults/chunk_byte.py $(RANDOM_FAULT_DIR)/cases/seed_$(RANDOM_SEEDS)/chunks.hex
-	@$(call random_rows,$(RANDOM_FAULT_DIR),$(RANDOM_FAULT_DIR)/cases)
+	@$(call random_rows,$(RANDOM_FAULT_DIR),$(RANDOM_FAULT_DIR)/cases,random random_stalls,$(RANDOM_SEEDS))
 	@$(call simulate_batch,$(RANDOM_FAULT_DIR)/bench.f,$(BENCH_TOP),$(RANDOM_FAULT_DIR)/runs.txt,$(RANDOM_FAULT_DIR)/logs,$(RANDOM_FAULT_DIR)/batch.log) \
 	    || { echo "bench_random_fault: the simulator stopped, see $(RANDOM_FAULT_DIR)/batch.log"; exit 1; }
-	@if ( $(call random_judge,$(RANDOM_FAULT_DIR)) ) > $(RANDOM_FAULT_DIR)/judge.txt; then \
+	@if ( $(call random_judge,$(RANDOM_FAULT_DIR),bench_random) ) > $(RANDOM_FAULT_DIR)/judge.txt; then \
 	    echo "bench_random_fault: the runs passed with a changed chunk"; exit 1; fi
 	@for run in 1 2; do \
 	    grep -q "chunk [0-9]* differs" $(RANDOM_FAULT_DIR)/logs/$$run.log \
 	        || { echo "bench_random_fault: run $$run failed without a chunk that differs, see $(RANDOM_FAULT_DIR)/logs/$$run.log"; exit 1; }; \
 	done
 	@echo "bench_random_fault: fails as it should: $$(grep -m1 'FIGURE' $(RANDOM_FAULT_DIR)/judge.txt)"
+
+# Random runs with one reset in mid-traffic: the core, the fabric or the TAP
+# reset at a point drawn from the seed, on cases of RESET_TILES tiles with
+# at least RESET_FRAMES frames, so that a frame start usually follows the
+# core reset. The model also writes the output expected after a core reset
+# for each tuser beat whose own tile is discarded. Each run is judged as in
+# bench_random.
+RESET_SEEDS ?= $(shell seq 1 30)
+RESET_TILES ?= 8
+RESET_FRAMES ?= 3
+RESET_RUNS ?= random_reset_core random_reset_ahb random_reset_tap
+RESET_DIR := $(CHECKS_DIR)/bench_random_reset
+RESET_CASE_OPTIONS = --tiles $(RESET_TILES) --frames $(RESET_FRAMES) --malformed --restarts
+
+.PHONY: bench_random_reset bench_random_reset_fault
+bench_random_reset: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIGN) $(RANDOM_MODEL)
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)/cases
+	@printf '%s\n' $(RESET_SEEDS) | $(PIN) xargs -P $(THREADS) -n 2 python3 model/gen_random.py \
+	    --out $(RESET_DIR)/cases $(RESET_CASE_OPTIONS) > $(RESET_DIR)/cases.txt \
+	    || { echo "bench_random_reset: the model could not write the cases"; exit 1; }
+	@$(call random_rows,$(RESET_DIR),$(RESET_DIR)/cases,$(RESET_RUNS),$(RESET_SEEDS))
+	@$(call simulate_batch,$(RESET_DIR)/bench.f,$(BENCH_TOP),$(RESET_DIR)/runs.txt,$(RESET_DIR)/logs,$(RESET_DIR)/batch.log) \
+	    || { echo "bench_random_reset: the simulator stopped, see $(RESET_DIR)/batch.log"; exit 1; }
+	@$(call random_judge,$(RESET_DIR),bench_random_reset)
+
+# The core reset runs on a copy of the RTL whose class statistics are not
+# cleared by the core reset must fail with a chunk that differs. Seed 11's
+# core reset restarts coding at a tuser beat whose tile is discarded, so the
+# next tile is coded without a frame start, from the statistics that the
+# reset should have cleared.
+RESET_FAULT_DIR := $(CHECKS_DIR)/faults/bench_random_reset
+RESET_FAULT_SEED := 11
+STATS_FAULT := tests/faults/rtl_stats_reset.py
+
+bench_random_reset_fault: RESET_SEEDS := $(RESET_FAULT_SEED)
+bench_random_reset_fault: RESET_RUNS := random_reset_core
+bench_random_reset_fault: RANDOM_DESIGN := $(patsubst rtl/lane_model.sv,$(RESET_FAULT_DIR)/lane_model.sv,$(RTL_FILES))
+bench_random_reset_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL) $(STATS_FAULT)
+	@rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)/cases
+	@python3 $(STATS_FAULT) rtl/lane_model.sv $(RESET_FAULT_DIR)/lane_model.sv
+	@python3 model/gen_random.py --out $(RESET_FAULT_DIR)/cases $(RESET_CASE_OPTIONS) $(RESET_SEEDS) \
+	    > $(RESET_FAULT_DIR)/cases.txt || { echo "bench_random_reset_fault: the model could not write the case"; exit 1; }
+	@$(call random_rows,$(RESET_FAULT_DIR),$(RESET_FAULT_DIR)/cases,$(RESET_RUNS),$(RESET_SEEDS))
+	@$(call simulate_batch,$(RESET_FAULT_DIR)/bench.f,$(BENCH_TOP),$(RESET_FAULT_DIR)/runs.txt,$(RESET_FAULT_DIR)/logs,$(RESET_FAULT_DIR)/batch.log) \
+	    || { echo "bench_random_reset_fault: the simulator stopped, see $(RESET_FAULT_DIR)/batch.log"; exit 1; }
+	@if ( $(call random_judge,$(RESET_FAULT_DIR),bench_random_reset) ) > $(RESET_FAULT_DIR)/judge.txt; then \
+	    echo "bench_random_reset_fault: the run passed with the statistics left over the core reset"; exit 1; fi
+	@grep -q "whose tile is discarded" $(RESET_FAULT_DIR)/logs/1.log \
+	    || { echo "bench_random_reset_fault: coding did not restart at a discarded tile, see $(RESET_FAULT_DIR)/logs/1.log"; exit 1; }
+	@grep -q "chunk [0-9]* differs" $(RESET_FAULT_DIR)/logs/1.log \
+	    || { echo "bench_random_reset_fault: the run failed without a chunk that differs, see $(RESET_FAULT_DIR)/logs/1.log"; exit 1; }
+	@echo "bench_random_reset_fault: fails as it should: $$(grep -m1 'differs' $(RESET_FAULT_DIR)/logs/1.log)"

@@ -73,9 +73,21 @@ def random_tile(draws, kind):
     raise ValueError(kind)
 
 
-def random_case(seed, tiles, malformed):
+def forced_frame_starts(seed, tiles, frames):
+    """Tiles that must start a frame, drawn apart from the stream's own draws."""
+    draws = Draws(seed)
+    draws.stream = 1 << 20
+    others = list(range(1, tiles))
+    chosen = {0}
+    while others and len(chosen) < frames:
+        chosen.add(others.pop(draws.integers(0, len(others))))
+    return chosen
+
+
+def random_case(seed, tiles, malformed, frames=1):
     """Beats of a random stream and the kinds of its tiles; malformed tiles only if asked."""
     draws = Draws(seed)
+    forced = forced_frame_starts(seed, tiles, frames)
     beats = []
     kinds = []
     if malformed and draws.chance(300):
@@ -83,7 +95,7 @@ def random_case(seed, tiles, malformed):
     for index in range(tiles):
         kind = KINDS[draws.integers(0, len(KINDS))]
         tile = random_tile(draws, kind)
-        frame_start = index == 0 or draws.chance(250)
+        frame_start = index == 0 or draws.chance(250) or index in forced
         fault = draws.integers(0, 4) if malformed and index > 0 and draws.chance(250) else None
         if fault == 0:
             kinds.append(kind + "/short")
@@ -107,16 +119,82 @@ def random_case(seed, tiles, malformed):
     return beats, kinds
 
 
+def write_restarts(folder, beats, tiles):
+    """Expected output of a core reset after which coding restarts at each tuser beat.
+
+    A restart at the first beat of a coded tile gives the whole stream's own
+    chunks from that tile on, since the tile starts a frame and a frame's
+    output does not depend on earlier frames; the model is held to that here.
+    Where the tuser beat's tile is discarded, the next tile continues a frame
+    that the restart never saw, so its chunks get a folder of their own.
+    """
+    starts = model_tile_starts(beats)
+    whole = [(tile.frame_start, tile.chunks, tile.bins) for tile in tiles]
+    written = 0
+    for beat, (tuser, _, _) in enumerate(beats):
+        if not tuser:
+            continue
+        accepted, restarted = model.encode_stream(beats[beat:])
+        if beat in starts:
+            position = starts.index(beat)
+            tail = [(tile.frame_start, tile.chunks, tile.bins) for tile in restarted]
+            if tail != whole[position:]:
+                raise AssertionError(f"a restart at beat {beat} does not give the stream's tiles from {position}")
+            continue
+        restart = os.path.join(folder, f"restart_{beat}")
+        os.makedirs(restart, exist_ok=True)
+        chunk_lines = []
+        for index, tile in enumerate(restarted):
+            for lane_chunks in tile.chunks:
+                for chunk in lane_chunks:
+                    chunk_lines.append(f"{(index << 256) | int.from_bytes(chunk, 'little'):068x}")
+        gen_cases.write_lines(os.path.join(restart, "chunks.hex"), chunk_lines)
+        gen_cases.write_lines(os.path.join(restart, "tiles.hex"),
+                              [f"{(index << 48) | (int(tile.frame_start) << 40) | sum(tile.bins):016x}"
+                               for index, tile in enumerate(restarted)])
+        gen_cases.write_lines(os.path.join(restart, "counts.hex"),
+                              [f"{len(beats) - beat:08x}", f"{len(restarted):08x}", f"{len(chunk_lines):08x}"])
+        written += 1
+    return written
+
+
+def model_tile_starts(beats):
+    """First beat of each coded tile, by the input rules."""
+    starts = []
+    synced = False
+    count = 0
+    first = 0
+    for index, (tuser, tlast, _) in enumerate(beats):
+        if not synced and not tuser:
+            continue
+        synced = True
+        if tuser:
+            count = 0
+        if count == 0:
+            first = index
+        count += 1
+        if count == model.TILE_BEATS:
+            starts.append(first)
+            count = 0
+        elif tlast:
+            count = 0
+    return starts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write random cases for the bench.")
     parser.add_argument("--out", required=True, help="folder that gets one case folder a seed")
     parser.add_argument("--tiles", type=int, default=6, help="tiles a case (default 6)")
     parser.add_argument("--malformed", action="store_true", help="also break tiles as the input rules allow")
+    parser.add_argument("--frames", type=int, default=1,
+                        help="frames at least, starting on tile 0 and on tiles drawn by seed (default 1)")
+    parser.add_argument("--restarts", action="store_true",
+                        help="also write the output expected after a core reset for each tuser beat")
     parser.add_argument("seeds", type=int, nargs="+", help="seeds")
     args = parser.parse_args()
 
     for seed in args.seeds:
-        beats, kinds = random_case(seed, args.tiles, args.malformed)
+        beats, kinds = random_case(seed, args.tiles, args.malformed, args.frames)
         name = f"seed_{seed}"
         judged = model.accept_beats(beats)
         expected = {"expected_errors": judged.errors, "expected_dropped": judged.dropped}
@@ -124,8 +202,12 @@ def main():
         accepted, tiles = gen_cases.write_case(name, os.path.join(args.out, name))
         bins = sum(sum(tile.bins) for tile in tiles)
         pixels = max(1, model.TILE_PIXELS * len(tiles))
+        restarts = ""
+        if args.restarts:
+            written = write_restarts(os.path.join(args.out, name), beats, tiles)
+            restarts = f", restart vectors for {written} discarded tiles"
         print(f"{name}: {' '.join(kinds)}; {len(tiles)} coded, {accepted.errors} malformed, "
-              f"{bins / pixels:.2f} bins a pixel")
+              f"{bins / pixels:.2f} bins a pixel{restarts}")
 
 
 if __name__ == "__main__":

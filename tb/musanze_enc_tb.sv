@@ -200,7 +200,8 @@ module musanze_enc_tb;
     localparam int INPUT_STREAM = 0;
     localparam int OUTPUT_STREAM = 1;
     localparam int BUS_STREAM = 2;
-    logic [31:0] random_state [3];
+    localparam int RESET_STREAM = 3;
+    logic [31:0] random_state [4];
 
     function automatic logic [31:0] next_random(input int stream);
         logic [31:0] value;
@@ -232,13 +233,18 @@ module musanze_enc_tb;
     // Applies the pixel input table to beats first to n_beats - 1, from the state after the core
     // reset, and counts the malformed tiles and the tiles that are coded.
     function automatic void judge_input(input int first, output int malformed, output int coded);
+        judge_span(first, n_beats, malformed, coded);
+    endfunction
+
+    // the same for beats first to last - 1
+    function automatic void judge_span(input int first, input int last, output int malformed, output int coded);
         bit synced;
         int beat;
         synced = 1'b0;
         beat = 0;
         malformed = 0;
         coded = 0;
-        for (int i = first; i < n_beats; i++) begin
+        for (int i = first; i < last && i < n_beats; i++) begin
             logic tuser;
             logic tlast;
             tuser = beat_mem[i][65];
@@ -265,9 +271,10 @@ module musanze_enc_tb;
         end
     endfunction
 
+    string case_folder;
+
     task automatic load_case(input string name);
         string folder;
-        int position;
         folder = {"tests/cases/", name, "/"};
         case_name = name;
 
@@ -279,6 +286,7 @@ module musanze_enc_tb;
             end
             folder = {folder, "/"};
         end
+        case_folder = folder;
 
         // Markers in bits that the format keeps at zero show a file that was not read.
         for (int i = 0; i < MAX_BEATS; i++) begin
@@ -316,6 +324,24 @@ module musanze_enc_tb;
                 return;
             end
         end
+        index_vectors(name);
+        if (finished) begin
+            return;
+        end
+        begin
+            int coded;
+            judge_input(0, case_errors, coded);
+            if (coded != n_tiles) begin
+                stop_on_error($sformatf("beats.hex of %s makes %0d tiles by the pixel input table, tiles.hex has %0d", name, coded, n_tiles));
+                return;
+            end
+        end
+        $display("case %s: %0d beats, %0d coded tiles, %0d chunks, %0d malformed tiles", name, n_beats, n_tiles, n_chunks, case_errors);
+    endtask
+
+    // Checks tiles.hex and chunks.hex as read and indexes each tile's chunks by lane.
+    task automatic index_vectors(input string name);
+        int position;
         for (int t = 0; t < n_tiles; t++) begin
             if ($isunknown(tile_mem[t]) || tile_mem[t][47:41] !== 7'd0 || tile_mem[t][39:32] !== 8'd0) begin
                 stop_on_error($sformatf("tiles.hex of %s has no valid line %0d", name, t));
@@ -376,15 +402,6 @@ module musanze_enc_tb;
                 end
             end
         end
-        begin
-            int coded;
-            judge_input(0, case_errors, coded);
-            if (coded != n_tiles) begin
-                stop_on_error($sformatf("beats.hex of %s makes %0d tiles by the pixel input table, tiles.hex has %0d", name, coded, n_tiles));
-                return;
-            end
-        end
-        $display("case %s: %0d beats, %0d coded tiles, %0d chunks, %0d malformed tiles", name, n_beats, n_tiles, n_chunks, case_errors);
     endtask
 
     function automatic longint bins_of_tiles(input int first, input int last);
@@ -431,6 +448,7 @@ module musanze_enc_tb;
     int beats_taken;
     int tiles_taken;
     bit input_busy;
+    int send_index;
 
     // Inputs change a little after the clock edge, since Verilator lets a process that wakes on
     // the edge update its outputs before the design samples them.
@@ -447,6 +465,7 @@ module musanze_enc_tb;
         index = first;
         input_busy = 1'b1;
         while (index < last) begin
+            send_index = index;
             if (input_gaps && next_random(INPUT_STREAM) % 4 == 0) begin
                 int gap;
                 gap = 1 + int'(next_random(INPUT_STREAM) % 4);
@@ -475,6 +494,7 @@ module musanze_enc_tb;
             note_progress();
             index++;
         end
+        send_index = last;
         #(DRIVE_DELAY_NS);
         drive_input_idle();
         input_busy = 1'b0;
@@ -482,6 +502,7 @@ module musanze_enc_tb;
 
     // coded output backpressure
     bit output_stalls;
+    bit output_hold;
 
     initial begin
         int phase_left;
@@ -491,7 +512,9 @@ module musanze_enc_tb;
         forever begin
             @(posedge clk);
             #(DRIVE_DELAY_NS);
-            if (!output_stalls) begin
+            if (output_hold) begin
+                m_axis_enc_tready = 1'b0;
+            end else if (!output_stalls) begin
                 m_axis_enc_tready = 1'b1;
             end else begin
                 if (phase_left == 0) begin
@@ -528,6 +551,10 @@ module musanze_enc_tb;
     int tile_done_cycle [MAX_TILES];
     int release_cycle;
     int last_tlast_cycle;
+    int reset_in_beats;
+    int reset_out_beats;
+    int reset_out_tlast;
+    int reset_last_transfer_edge;
 
     // Restarts the expected output at tile position first, so that tiles first to last - 1 follow.
     function automatic void expect_tiles(input int first, input int last);
@@ -609,6 +636,15 @@ module musanze_enc_tb;
                 // rst_n reaches the flip-flops through the two-stage synchronizer, so allow a few edges
                 out_beat = 0;
                 stalled_before = 1'b0;
+                if (s_axis_pix_tvalid === 1'b1 && s_axis_pix_tready === 1'b1) begin
+                    reset_in_beats++;
+                    reset_last_transfer_edge = rst_low_edges;
+                end
+                if (m_axis_enc_tvalid === 1'b1 && m_axis_enc_tready === 1'b1) begin
+                    reset_out_beats++;
+                    reset_out_tlast += int'(m_axis_enc_tlast === 1'b1);
+                    reset_last_transfer_edge = rst_low_edges;
+                end
                 if (rst_low_edges >= RESET_GRACE) begin
                     if (s_axis_pix_tready !== 1'b0) begin
                         report_error($sformatf("s_axis_pix_tready is %b during the core reset", s_axis_pix_tready));
@@ -1461,6 +1497,701 @@ module musanze_enc_tb;
         end
     endtask
 
+    // Random resets: one reset of one domain at a point of the traffic drawn from +seed
+
+    function automatic int draw(input int span);
+        if (span < 1) begin
+            return 0;
+        end
+        return int'(next_random(RESET_STREAM) % span);
+    endfunction
+
+    // somewhere in a clk cycle, at least 50 ps from either edge
+    function automatic real draw_offset_ns();
+        return 0.05 + real'(draw(101)) / 100.0 * (clk_period_ns - 0.1);
+    endfunction
+
+    function automatic int draw_delay();
+        case (draw(8))
+            0, 1, 2, 3: return draw(64);
+            4, 5: return draw(2000);
+            6: return draw(8000);
+            default: return draw(15000);
+        endcase
+    endfunction
+
+    // the ports as a reset meets them
+    function automatic string traffic_now();
+        string input_side;
+        string output_side;
+        if (!input_busy) begin
+            input_side = "input done";
+        end else if (s_axis_pix_tready === 1'b1) begin
+            input_side = "input taking beats";
+        end else begin
+            input_side = "input held";
+        end
+        if (m_axis_enc_tvalid !== 1'b1) begin
+            output_side = "output idle";
+        end else if (m_axis_enc_tready === 1'b1) begin
+            output_side = "output moving";
+        end else begin
+            output_side = "output stalled";
+        end
+        return {input_side, ", ", output_side};
+    endfunction
+
+    function automatic int next_frame_beat(input int from);
+        for (int i = from; i < n_beats; i++) begin
+            if (beat_mem[i][65]) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic int last_frame_beat();
+        for (int i = n_beats - 1; i >= 0; i--) begin
+            if (beat_mem[i][65]) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    // position among the coded tiles of the tile whose beat 0 is start_beat, or -1
+    function automatic int coded_tile_from(input int start_beat);
+        bit synced;
+        int beat;
+        int first;
+        int coded;
+        synced = 1'b0;
+        beat = 0;
+        first = 0;
+        coded = 0;
+        for (int i = 0; i < n_beats; i++) begin
+            if (synced || beat_mem[i][65]) begin
+                synced = 1'b1;
+                if (beat_mem[i][65]) begin
+                    beat = 0;
+                end
+                if (beat == 0) begin
+                    first = i;
+                end
+                if (beat == 1023) begin
+                    if (first == start_beat) begin
+                        return coded;
+                    end
+                    coded++;
+                    beat = 0;
+                end else if (beat_mem[i][64]) begin
+                    beat = 0;
+                end else begin
+                    beat++;
+                end
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic int tiles_received(input int count);
+        int malformed;
+        int coded;
+        judge_span(0, count, malformed, coded);
+        return coded;
+    endfunction
+
+    function automatic int errors_received(input int count);
+        int malformed;
+        int coded;
+        judge_span(0, count, malformed, coded);
+        return malformed;
+    endfunction
+
+    function automatic string counter_name(input logic [11:0] addr);
+        case (addr)
+            ADDR_TILE_COUNT: return "TILE_COUNT";
+            ADDR_BIN_COUNT: return "BIN_COUNT";
+            default: return "ERROR_COUNT";
+        endcase
+    endfunction
+
+    function automatic logic [11:0] draw_counter();
+        case (draw(3))
+            0: return ADDR_TILE_COUNT;
+            1: return ADDR_BIN_COUNT;
+            default: return ADDR_ERROR_COUNT;
+        endcase
+    endfunction
+
+    // Counter bounds from the bench's own counts, valid while no core reset intervenes: the low
+    // one taken a few clk cycles before the read, since a count lags its beat, the high one at
+    // the read's end.
+    function automatic longint counter_low(input logic [11:0] addr);
+        case (addr)
+            ADDR_TILE_COUNT: return longint'(tiles_out);
+            ADDR_BIN_COUNT: return bins_of_tiles(0, tiles_out - 1);
+            default: return longint'(errors_received(beats_taken));
+        endcase
+    endfunction
+
+    function automatic longint counter_high(input logic [11:0] addr, input int out_tiles, input int beats);
+        case (addr)
+            ADDR_TILE_COUNT: return longint'(out_tiles);
+            ADDR_BIN_COUNT: return bins_of_tiles(0, tiles_received(beats) - 1);
+            default: return longint'(errors_received(beats));
+        endcase
+    endfunction
+
+    task automatic check_counter_bounds(input logic [11:0] addr, input string when);
+        logic [31:0] data;
+        int waits;
+        longint low;
+        longint high;
+        low = counter_low(addr);
+        repeat (4) @(posedge clk);
+        ahb_read(addr, data, waits);
+        high = counter_high(addr, tiles_out, beats_taken);
+        if ($isunknown(data) || longint'(data) < low || longint'(data) > high) begin
+            report_error($sformatf("%s %s reads %0d, expected %0d to %0d", counter_name(addr), when, data, low, high));
+        end
+    endtask
+
+    // Waits until beat trigger - 1 of the case is taken, or the input is done, and then delay clk cycles.
+    task automatic wait_for_point(input int trigger, input int delay);
+        stage = "waiting for the reset point";
+        while (beats_taken < trigger && input_busy) begin
+            @(posedge clk);
+        end
+        repeat (delay) begin
+            @(posedge clk);
+            note_progress();
+        end
+    endtask
+
+    // In one run of three the point moves on to a chunk going out, up to a few beats into it.
+    task automatic maybe_wait_output();
+        int limit;
+        if (draw(3) == 0) begin
+            limit = 4000;
+            while (m_axis_enc_tvalid !== 1'b1 && limit > 0) begin
+                @(posedge clk);
+                limit--;
+            end
+            repeat (draw(4)) begin
+                @(posedge clk);
+            end
+        end
+    endtask
+
+    // output held back in one run of four, from before the reset to a point after it
+    task automatic maybe_hold_output();
+        if (draw(4) == 0) begin
+            output_hold = 1'b1;
+            repeat (draw(400)) begin
+                @(posedge clk);
+            end
+        end
+    endtask
+
+    task automatic release_output_later();
+        if (output_hold) begin
+            fork
+                begin
+                    repeat (1 + draw(600)) begin
+                        @(posedge clk);
+                    end
+                    output_hold = 1'b0;
+                end
+            join_none
+        end
+    endtask
+
+    // Expected output of a restart at a tuser beat whose tile is discarded, written by the
+    // generator beside the case; the beats are the case's own from that beat on.
+    task automatic load_restart(input int beat);
+        string folder;
+        string name;
+        int malformed;
+        int coded;
+        folder = $sformatf("%srestart_%0d/", case_folder, beat);
+        name = $sformatf("%s restart at beat %0d", case_name, beat);
+        for (int i = 0; i < MAX_CHUNKS; i++) begin
+            chunk_mem[i] = {16'hFFFF, 256'd0};
+        end
+        for (int i = 0; i < MAX_TILES; i++) begin
+            tile_mem[i] = {16'hFFFF, 7'h7F, 41'd0};
+        end
+        for (int i = 0; i < 3; i++) begin
+            counts[i] = '0;
+        end
+        $readmemh({folder, "counts.hex"}, counts);
+        if ($isunknown({counts[0], counts[1], counts[2]}) || int'(counts[0]) != n_beats - beat) begin
+            stop_on_error($sformatf("no vectors for a restart at beat %0d in %s", beat, folder));
+            return;
+        end
+        n_tiles = int'(counts[1]);
+        n_chunks = int'(counts[2]);
+        if (n_tiles > MAX_TILES || n_chunks > MAX_CHUNKS) begin
+            stop_on_error($sformatf("%s is larger than the bench holds", name));
+            return;
+        end
+        if (n_tiles > 0) begin
+            $readmemh({folder, "chunks.hex"}, chunk_mem);
+            $readmemh({folder, "tiles.hex"}, tile_mem);
+        end
+        index_vectors(name);
+        if (finished) begin
+            return;
+        end
+        judge_input(beat, malformed, coded);
+        if (coded != n_tiles) begin
+            stop_on_error($sformatf("beats from %0d make %0d tiles by the pixel input table, the restart vectors have %0d", beat, coded, n_tiles));
+        end
+    endtask
+
+    task automatic run_random_reset_core();
+        int frame_limit;
+        int hold;
+        int assert_cycle;
+        int chunks_before;
+        int beats_before;
+        int restart_beat;
+        int first_tile;
+        int malformed;
+        int coded;
+        real assert_offset;
+        real release_offset;
+        bit read_at_reset;
+        bit read_done;
+        bit read_before_reset;
+        bit registers_in_reset;
+        logic [11:0] read_addr;
+        logic [31:0] read_data;
+        int read_waits;
+        longint read_low;
+        longint read_high;
+        string restart;
+        string traffic;
+
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+        @(posedge clk);
+
+        // A point before the last frame start leaves a frame to restart at, in most runs.
+        frame_limit = last_frame_beat();
+        if (frame_limit < 1 || draw(8) == 0) begin
+            frame_limit = n_beats;
+        end
+        wait_for_point(1 + draw(frame_limit), draw_delay());
+        maybe_wait_output();
+        maybe_hold_output();
+
+        // counter read that the reset may meet before its snapshot
+        read_at_reset = draw(3) == 0;
+        read_done = 1'b1;
+        read_before_reset = 1'b0;
+        if (read_at_reset) begin
+            read_addr = draw_counter();
+            read_low = counter_low(read_addr);
+            read_done = 1'b0;
+            repeat (4) @(posedge clk);
+            fork
+                begin
+                    ahb_read(read_addr, read_data, read_waits);
+                    read_done = 1'b1;
+                end
+            join_none
+            @(posedge hclk);
+            repeat (draw(10)) begin
+                @(posedge hclk);
+            end
+        end
+
+        // assertion anywhere in a clk cycle
+        stage = "core reset";
+        case (draw(4))
+            0, 1: hold = 3 + draw(6);
+            2: hold = 3 + draw(200);
+            default: hold = 200 + draw(3000);
+        endcase
+        registers_in_reset = draw(2) == 0;
+        assert_offset = draw_offset_ns();
+        @(posedge clk);
+        #(assert_offset);
+        traffic = traffic_now();
+        rst_n = 1'b0;
+        read_before_reset = read_done;
+        assert_cycle = cycle;
+        beats_before = beats_taken;
+        release_output_later();
+        repeat (RESET_GRACE) begin
+            @(posedge clk);
+        end
+        chunks_before = chunks_seen;
+        if (read_at_reset) begin
+            read_high = counter_high(read_addr, tiles_out + reset_out_tlast, beats_taken);
+        end
+
+        // registers while the core is in reset, after a read that the reset met has ended
+        if (registers_in_reset) begin
+            logic [31:0] data;
+            int waits;
+            logic [11:0] addr;
+            wait (read_done);
+            repeat (10) begin
+                @(posedge hclk);
+            end
+            check_register(ADDR_STATUS, 32'h0, 32'h1, "STATUS in the core reset");
+            check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL in the core reset");
+            addr = draw_counter();
+            ahb_read(addr, data, waits);
+            if (data !== 32'd0 || waits != 0) begin
+                report_error($sformatf("%s in the core reset reads %h after %0d wait states, expected 0 at once", counter_name(addr), data, waits));
+            end
+        end
+        while (cycle - assert_cycle < hold) begin
+            @(posedge clk);
+        end
+        if (chunks_seen != chunks_before) begin
+            report_error("chunks came out during the core reset");
+        end
+
+        // A three-cycle reset is released no earlier in its cycle than it was asserted.
+        release_offset = draw_offset_ns();
+        if (cycle - assert_cycle == 3 && release_offset < assert_offset) begin
+            release_offset = assert_offset;
+        end
+        #(release_offset);
+        rst_n = 1'b1;
+        hold = cycle - assert_cycle;
+        release_cycle = cycle + 1;
+
+        // Coding restarts at the first tuser beat that the input presents after the release.
+        restart_beat = next_frame_beat(send_index);
+        tiles_out = 0;
+        if (restart_beat < 0) begin
+            first_tile = n_tiles;
+            malformed = 0;
+            restart = "no frame start follows";
+        end else begin
+            first_tile = coded_tile_from(restart_beat);
+            judge_input(restart_beat, malformed, coded);
+            if (first_tile >= 0) begin
+                restart = $sformatf("restart at beat %0d, tile %0d of the case", restart_beat, first_tile);
+                if (coded != n_tiles - first_tile) begin
+                    stop_on_error($sformatf("beats from %0d make %0d tiles by the pixel input table, tiles.hex has %0d from tile %0d", restart_beat, coded, n_tiles - first_tile, first_tile));
+                end
+            end else begin
+                restart = $sformatf("restart at beat %0d, whose tile is discarded", restart_beat);
+                load_restart(restart_beat);
+                first_tile = 0;
+            end
+        end
+        expect_tiles(first_tile, n_tiles);
+        $display("core reset at cycle %0d for %0d cycles, after %0d beats and %0d chunks (%s); %s", assert_cycle, hold, beats_before, chunks_before, traffic, restart);
+        @(posedge clk);
+        if (s_axis_pix_tready === 1'b1) begin
+            report_error("s_axis_pix_tready high at the first clk edge after the core reset, before its synchronizer");
+        end
+
+        wait (read_done);
+        if (read_at_reset) begin
+            if ($isunknown(read_data) || !((read_data == 32'd0 && !read_before_reset) || (longint'(read_data) >= read_low && longint'(read_data) <= read_high))) begin
+                report_error($sformatf("%s read across the core reset gives %0d, expected %s%0d to %0d", counter_name(read_addr), read_data,
+                    read_before_reset ? "" : "0 or ", read_low, read_high));
+            end else begin
+                $display("read of %s across the core reset gives %0d (%0d to %0d, %s the reset)", counter_name(read_addr), read_data, read_low, read_high,
+                    read_before_reset ? "ended before" : "met by");
+            end
+        end
+        wait_output_done();
+        closing_counts(first_tile, malformed);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+        if (reset_in_beats + reset_out_beats == 0) begin
+            $display("transfers while rst_n was low: none");
+        end else begin
+            $display("transfers while rst_n was low: %0d beats in, %0d beats out, the last at edge %0d", reset_in_beats, reset_out_beats, reset_last_transfer_edge);
+        end
+    endtask
+
+    task automatic run_random_reset_ahb();
+        bit stop_input;
+        bit read_at_reset;
+        int hold;
+        int beats_before;
+        int chunks_before;
+        logic [11:0] addr;
+        logic [31:0] value;
+        longint low;
+        longint high;
+        string first;
+        string traffic;
+
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+        @(posedge clk);
+
+        // ENABLE written to 0 in some runs, so that the reset must bring it back
+        stop_input = draw(3) == 0;
+        wait_for_point(1 + draw(n_beats), 0);
+        if (stop_input) begin
+            ahb_write(ADDR_CTRL, 32'h0, SIZE_WORD);
+            check_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing 0");
+        end
+        wait_for_point(0, draw_delay());
+        maybe_wait_output();
+        maybe_hold_output();
+
+        // a counter read in flight in some runs
+        stage = "fabric reset";
+        addr = draw_counter();
+        low = counter_low(addr);
+        repeat (4) @(posedge clk);
+        ahb_busy = 1'b1;
+        next_hclk_cycle();
+        read_at_reset = draw(2) == 0;
+        if (read_at_reset) begin
+            ahb_hsel = 1'b1;
+            ahb_htrans = 2'b10;
+            ahb_haddr = draw_counter();
+            ahb_hwrite = 1'b0;
+            ahb_hsize = SIZE_WORD;
+            next_hclk_cycle();
+            ahb_hsel = 1'b0;
+            ahb_htrans = 2'b00;
+            repeat (draw(10)) begin
+                next_hclk_cycle();
+            end
+        end else begin
+            ahb_hsel = 1'b0;
+            ahb_htrans = 2'b00;
+        end
+
+        // Transfers during the reset must leave no trace: writes carry 0 for CTRL.
+        beats_before = beats_taken;
+        chunks_before = chunks_seen;
+        traffic = traffic_now();
+        ahb_hresetn = 1'b0;
+        release_output_later();
+        hold = draw(2) == 0 ? 1 + draw(4) : 1 + draw(40);
+        repeat (hold) begin
+            logic [31:0] bus;
+            bus = next_random(RESET_STREAM);
+            ahb_hsel = bus[0] | bus[1];
+            ahb_htrans = {bus[2] | bus[3], 1'b0};
+            ahb_haddr = bus[4] ? ADDR_CTRL : bus[15:4];
+            ahb_hwrite = bus[5];
+            ahb_hsize = SIZE_WORD;
+            ahb_hwdata = 32'h0;
+            next_hclk_cycle();
+        end
+        ahb_hresetn = 1'b1;
+
+        // a transfer in the first cycle after the release
+        case (draw(4))
+            0: begin
+                first = "read of CTRL";
+                queue_transfer(0, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+                ahb_run(1, 1'b1);
+                if (xfer_rdata[0] !== CTRL_RESET || first_address_waits != 0 || xfer_waits[0] != 0) begin
+                    report_error($sformatf("read of CTRL in the first cycle after the fabric reset gives %h after %0d and %0d wait states, expected %h at once",
+                        xfer_rdata[0], first_address_waits, xfer_waits[0], CTRL_RESET));
+                end
+            end
+            1: begin
+                first = "write of CTRL";
+                queue_transfer(0, ADDR_CTRL, 1'b1, SIZE_WORD, 32'h0);
+                queue_transfer(1, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+                queue_transfer(2, ADDR_CTRL, 1'b1, SIZE_WORD, 32'h1);
+                queue_transfer(3, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+                ahb_run(4, 1'b1);
+                if (first_address_waits != 0 || xfer_rdata[1] !== 32'h0 || xfer_rdata[3] !== 32'h1) begin
+                    report_error($sformatf("CTRL reads %h and %h after writes of 0 and 1 from the first cycle after the fabric reset, %0d wait states first",
+                        xfer_rdata[1], xfer_rdata[3], first_address_waits));
+                end
+            end
+            2: begin
+                first = "read of STATUS";
+                queue_transfer(0, ADDR_STATUS, 1'b0, SIZE_WORD, '0);
+                ahb_run(1, 1'b1);
+                if (xfer_rdata[0][1:0] !== 2'b01 || first_address_waits != 0 || xfer_waits[0] != 0) begin
+                    report_error($sformatf("read of STATUS in the first cycle after the fabric reset gives %h after %0d and %0d wait states",
+                        xfer_rdata[0], first_address_waits, xfer_waits[0]));
+                end
+            end
+            default: begin
+                first = $sformatf("read of %s", counter_name(addr));
+                queue_transfer(0, addr, 1'b0, SIZE_WORD, '0);
+                ahb_run(1, 1'b1);
+                high = counter_high(addr, tiles_out, beats_taken);
+                if (first_address_waits != 0 || $isunknown(xfer_rdata[0]) || longint'(xfer_rdata[0]) < low || longint'(xfer_rdata[0]) > high) begin
+                    report_error($sformatf("%s read in the first cycle after the fabric reset gives %0d after %0d wait states first, expected %0d to %0d",
+                        counter_name(addr), xfer_rdata[0], first_address_waits, low, high));
+                end
+            end
+        endcase
+        $display("fabric reset for %0d hclk cycles after %0d beats and %0d chunks (%s), %s; %s first after it%s", hold, beats_before, chunks_before, traffic,
+            read_at_reset ? "a counter read in flight" : "no read in flight", first, stop_input ? ", ENABLE written to 0 before it" : "");
+        check_counter_bounds(draw_counter(), "after the fabric reset");
+        check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after the fabric reset");
+
+        wait_output_done();
+        closing_counts(0, case_errors);
+        check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL");
+    endtask
+
+    task automatic run_random_reset_tap();
+        logic [3:0] code;
+        logic [31:0] value;
+        logic [12:0] status;
+        logic bit_out;
+        int state;
+        bit stop_clock;
+        bit in_reset;
+        real hold_ns;
+        string where;
+        string traffic;
+        int beats_before;
+        int chunks_before;
+
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+
+        // an instruction other than IDCODE in most runs, and the controller away from Run-Test/Idle
+        stage = "test access before the TAP reset";
+        tap_reset_by_tms();
+        check_idcode("after reset");
+        case (draw(4))
+            0: code = IR_IDCODE;
+            1: code = IR_BYPASS;
+            2: code = IR_MBIST_STATUS;
+            default: begin
+                code = 4'(draw(16));
+                while (code == IR_IDCODE || code == IR_BYPASS || code == IR_MBIST_RUN || code == IR_MBIST_STATUS) begin
+                    code = 4'(draw(16));
+                end
+            end
+        endcase
+        tap_load_ir(code);
+        state = draw(5);
+        case (state)
+            0: where = "Run-Test/Idle";
+            1: begin
+                where = "Pause-DR";
+                tap_step(1'b1, 1'b0, bit_out);
+                tap_step(1'b0, 1'b0, bit_out);
+                tap_step(1'b0, 1'b0, bit_out);
+                tap_step(1'b1, 1'b0, bit_out);
+                tap_step(1'b0, 1'b0, bit_out);
+            end
+            2: begin
+                where = "Shift-DR";
+                tap_step(1'b1, 1'b0, bit_out);
+                tap_step(1'b0, 1'b0, bit_out);
+                tap_step(1'b0, 1'b1, bit_out);
+            end
+            3: begin
+                where = "Pause-IR";
+                tap_step(1'b1, 1'b0, bit_out);
+                tap_step(1'b1, 1'b0, bit_out);
+                tap_step(1'b0, 1'b0, bit_out);
+                tap_step(1'b0, 1'b0, bit_out);
+                tap_step(1'b1, 1'b0, bit_out);
+                tap_step(1'b0, 1'b0, bit_out);
+            end
+            default: begin
+                where = "Shift-IR";
+                tap_step(1'b1, 1'b0, bit_out);
+                tap_step(1'b1, 1'b0, bit_out);
+                tap_step(1'b0, 1'b0, bit_out);
+                tap_step(1'b0, 1'b1, bit_out);
+            end
+        endcase
+
+        wait_for_point(1 + draw(n_beats), draw_delay());
+        maybe_wait_output();
+        maybe_hold_output();
+
+        // assertion at any phase of a running test clock, or with it stopped
+        stage = "TAP reset";
+        stop_clock = draw(3) == 0;
+        hold_ns = draw(2) == 0 ? 1.0 + real'(draw(1900)) / 100.0 : 20.0 + real'(draw(380));
+        if (stop_clock) begin
+            @(negedge tck);
+            tck_run = 1'b0;
+            #(2.5 * TCK_PERIOD_NS);
+            if (tck !== 1'b0) begin
+                stop_on_error("the test clock did not stop");
+            end
+            #(real'(draw(2000)) / 100.0);
+        end else begin
+            #(real'(draw(2000)) / 100.0);
+        end
+        traffic = traffic_now();
+        beats_before = beats_taken;
+        chunks_before = chunks_seen;
+        trst_n = 1'b0;
+        in_reset = 1'b1;
+        release_output_later();
+
+        // TMS moves at random while the TAP is held in reset.
+        if (!stop_clock) begin
+            fork
+                while (in_reset) begin
+                    @(negedge tck);
+                    if (in_reset) begin
+                        tms = draw(2) == 1;
+                    end
+                end
+            join_none
+        end
+        #(hold_ns);
+
+        // Release at least 1 ns clear of the next rising edge, TMS low for the first cycle.
+        if (!stop_clock) begin
+            @(negedge tck);
+            #(0.5 + real'(draw(850)) / 100.0);
+        end
+        tms = 1'b0;
+        in_reset = 1'b0;
+        trst_n = 1'b1;
+        if (stop_clock) begin
+            #(1.0 + real'(draw(3000)) / 100.0);
+        end
+        $display("TAP reset for %0.2f ns with the test clock %s, in %s with instruction %b, after %0d beats and %0d chunks (%s)",
+            hold_ns, stop_clock ? "stopped" : "running", where, code, beats_before, chunks_before, traffic);
+
+        // first TCK cycle: Test-Logic-Reset to Run-Test/Idle, then the IDCODE scan
+        tap_step(1'b0, 1'b0, bit_out);
+        check_idcode("in the first scan after the TAP reset");
+        tap_load_ir(IR_MBIST_STATUS);
+        read_bist_status(status);
+        if (status !== 13'd0) begin
+            report_error($sformatf("MBIST_STATUS reads %b after the TAP reset with no BIST run since the core reset", status));
+        end
+        tap_load_ir(IR_BYPASS);
+        tap_scan_dr(8, 32'h5A, value);
+        if (value[7:1] !== 7'h5A || value[0] !== 1'b0) begin
+            report_error($sformatf("BYPASS passes %h for %h after the TAP reset", value[7:0], 8'h5A));
+        end
+        tap_load_ir(IR_IDCODE);
+        check_idcode("after loading IDCODE");
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS after the TAP reset");
+
+        wait_output_done();
+        closing_counts(0, case_errors);
+    endtask
+
     // bench state at time 0
     function automatic void clear_bench_state();
         rst_n = 1'b0;
@@ -1499,7 +2230,14 @@ module musanze_enc_tb;
         beats_taken = 0;
         tiles_taken = 0;
         input_busy = 1'b0;
+        send_index = 0;
         output_stalls = 1'b0;
+        output_hold = 1'b0;
+        reset_in_beats = 0;
+        reset_out_beats = 0;
+        reset_out_tlast = 0;
+        reset_last_transfer_edge = 0;
+        case_folder = "";
         judging = 1'b0;
         bist_quiet = 1'b0;
         rst_low_edges = 0;
@@ -1521,6 +2259,7 @@ module musanze_enc_tb;
         random_state[INPUT_STREAM] = 32'h1234_5679;
         random_state[OUTPUT_STREAM] = 32'h8765_4323;
         random_state[BUS_STREAM] = 32'h0F1E_2D3B;
+        random_state[RESET_STREAM] = 32'h2545_F491;
         for (int i = 0; i < MAX_TILES; i++) begin
             tile_done_cycle[i] = 0;
         end
@@ -1544,7 +2283,7 @@ module musanze_enc_tb;
             "edges": load_case("edges");
             "malformed": load_case("malformed");
             "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist": load_case("short");
-            "random", "random_stalls": load_case("random");
+            "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap": load_case("random");
             "bist_fault": case_name = "none";
             default: stop_on_error($sformatf("unknown test '%s'", test_name));
         endcase
@@ -1553,6 +2292,20 @@ module musanze_enc_tb;
             random_state[OUTPUT_STREAM] = 32'h7F4A_7C15 ^ (seed << 8);
             input_gaps = 1'b1;
             output_stalls = 1'b1;
+        end
+
+        // The reset runs take gaps and stalls in half of the seeds.
+        if (test_name == "random_reset_core" || test_name == "random_reset_ahb" || test_name == "random_reset_tap") begin
+            random_state[RESET_STREAM] = 32'h2545_F491 ^ (seed << 12);
+            repeat (8) begin
+                void'(next_random(RESET_STREAM));
+            end
+            if (draw(2) == 1) begin
+                random_state[INPUT_STREAM] = 32'h9E37_79B9 ^ seed;
+                random_state[OUTPUT_STREAM] = 32'h7F4A_7C15 ^ (seed << 8);
+                input_gaps = 1'b1;
+                output_stalls = 1'b1;
+            end
         end
         if (!finished) begin
             $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
@@ -1572,6 +2325,9 @@ module musanze_enc_tb;
             "reset_core": run_reset_core();
             "reset_ahb": run_reset_ahb();
             "reset_tap": run_reset_tap();
+            "random_reset_core": run_random_reset_core();
+            "random_reset_ahb": run_random_reset_ahb();
+            "random_reset_tap": run_random_reset_tap();
             "ahb_regs": run_ahb_regs();
             "bist": run_bist(1'b0);
             "bist_fault": run_bist(1'b1);
