@@ -156,7 +156,7 @@ Records of runs outside the layout flow:
 * :doc:`r18_random_bench`: random runs of the bench, at 311e0ab; 4,000
   runs of 2,000 random streams with malformed tiles pass on the RTL, and
   400 runs of 200 of them on the final netlist.
-* :doc:`r19_random_resets`: random resets in the bench, at 9f1c172; 6,000
-  runs of 2,000 random cases, each with one core, fabric or TAP reset at a
+* :doc:`r19_random_resets`: random resets in the bench, at 9f1c172; 9,000
+  runs of 3,000 random cases, each with one core, fabric or TAP reset at a
   drawn point, pass on the RTL, and the plan leaves open how soon the ports
   go quiet after ``rst_n`` falls.

@@ -96,7 +96,12 @@ threads (the simulator's batch 1,950 s of it)::
     6000 rows, 1 compiles, 1949.91 s
     FIGURE bench_random_reset_runs_passed 6000 of 6000
 
-The 2,000 cases code 13,415 tiles and hold restart vectors for 1,912
+Seeds 2,001 to 3,000 then passed as well, 3,000 runs in 1,090 s::
+
+    3000 rows, 1 compiles, 846.99 s
+    FIGURE bench_random_reset_runs_passed 3000 of 3000
+
+The figures below are those of seeds 1 to 2,000. Their cases code 13,415 tiles and hold restart vectors for 1,912
 discarded tiles. Where the resets met the traffic, by the ports at the
 moment of assertion:
 
@@ -145,7 +150,9 @@ completed transfers in 1,188 of the 2,000 core runs, beats in in 1,069 and
 beats out in 267, the last of them at the third edge in 982 runs. Behind
 the two-stage synchronizer the core's flip-flops take the reset at that
 third edge, so a beat taken there is accepted and discarded by logic
-already in reset. Coding restarted where the bench expected in every run,
+already in reset. In the core run of seed 2,367, for one, ``rst_n`` fell
+in cycle 4,474 for four cycles, and the input took one beat at the third
+edge, where the synchronized core reset was already high. Coding restarted where the bench expected in every run,
 but the plan should state the delay, or the ports should fall with the pin.
 
 What was not run
