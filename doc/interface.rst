@@ -49,6 +49,16 @@ frame carries ``tuser``. ``tready`` is low while the core is in reset, while
 BIST runs, while CTRL.ENABLE is 0 at a tile's first beat, and while the slot
 for the next tile is still being coded.
 
+The core is in reset from the third rising edge of ``clk`` after
+``rst_n`` falls (the fourth where the fall comes too close to the first
+edge), because ``rst_n`` is sampled by two flip-flops before it reaches the
+core, and until two or three edges after it rises. ``tready`` and ``tvalid``
+are registered and take the reset at that same edge, so a transfer can
+still complete at the edges up to and including it. A beat taken there
+belongs to a tile that the reset cuts and is lost with it, and a chunk beat
+taken there is part of a chunk whose rest never comes. From the next edge
+until the core leaves reset, neither port completes a transfer.
+
 After the core reset, beats are dropped (taken with ``tready`` high and
 discarded) until one carries ``tuser``, so coding always restarts at a frame
 start.

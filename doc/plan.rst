@@ -399,16 +399,20 @@ reset is asserted.
 ===================== =======================================================
 reset                 what it does
 ===================== =======================================================
-``rst_n`` alone       asserted asynchronously at the pin and released through
-                      ``reset_sync``. Every ``clk`` flip-flop resets, the
-                      tile buffer is emptied, a BIST run is abandoned and its
-                      results cleared. ``s_axis_pix_tready`` and
-                      ``m_axis_enc_tvalid`` are low throughout. After release
-                      the lanes initialize their contexts and ``pix_in`` drops
+``rst_n`` alone       sampled by ``reset_sync`` on both edges, so the core
+                      takes the reset at the third ``clk`` edge after the pin
+                      falls (the ports at that edge are given under Pixel
+                      input in the interface). Only in scan mode does the pin
+                      drive the core reset directly. Every ``clk`` flip-flop
+                      resets, the tile buffer is emptied, a BIST run is
+                      abandoned and its results cleared.
+                      ``s_axis_pix_tready`` and ``m_axis_enc_tvalid`` are low
+                      from the next edge until release. After release the
+                      lanes initialize their contexts and ``pix_in`` drops
                       beats until one carries ``s_axis_pix_tuser``. AHB
                       registers keep their values, counter reads return 0
-                      while the core is in reset, and the TAP is untouched. If
-                      MBIST_RUN is still the TAP instruction, BIST starts
+                      while the core is in reset, and the TAP is untouched.
+                      If MBIST_RUN is still the TAP instruction, BIST starts
                       again after release.
 ``ahb_hresetn`` alone released on an ``hclk`` edge as AMBA requires and used
                       directly as ``ahb_cfg``'s synchronous reset. CTRL

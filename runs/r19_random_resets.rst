@@ -155,6 +155,11 @@ in cycle 4,474 for four cycles, and the input took one beat at the third
 edge, where the synchronized core reset was already high. Coding restarted where the bench expected in every run,
 but the plan should state the delay, or the ports should fall with the pin.
 
+The plan (Clocks, resets and modes) and the interface (Pixel input) now
+state this timing, and the README lists the edge as open under a strict
+reading of the rule that no port accept a transfer while the logic behind
+it is in reset.
+
 What was not run
 ----------------
 
