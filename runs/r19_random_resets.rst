@@ -169,5 +169,6 @@ BIST running or MBIST_RUN loaded, and resets in scan mode stay with the
 directed runs. STATUS bit 0 after a counter read that the core reset
 interrupted is not checked, nor ``ahb_hreadyout`` during the fabric reset
 before its last cycle. The logs do not say which seeds drew gaps and
-stalls, so that split is not counted. CI's step was timed alone, not in a
-whole CI run. Line and branch coverage of the new runs was not measured.
+stalls, so that split is not counted. CI from a clean clone of f4a0745 with
+an empty home folder then passed: 9 steps, 0 failed, in 20 minutes 37
+seconds on 7 cores, the random reset step 35 s of it. Line and branch coverage of the new runs was not measured.
