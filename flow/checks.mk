@@ -421,3 +421,60 @@ bench_random_reset_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FI
 	@grep -q "chunk [0-9]* differs" $(RESET_FAULT_DIR)/logs/1.log \
 	    || { echo "bench_random_reset_fault: the run failed without a chunk that differs, see $(RESET_FAULT_DIR)/logs/1.log"; exit 1; }
 	@echo "bench_random_reset_fault: fails as it should: $$(grep -m1 'differs' $(RESET_FAULT_DIR)/logs/1.log)"
+
+# Random runs with BIST requested through the TAP in mid-traffic, on the
+# cases of the reset runs: MBIST_RUN loaded at a point drawn from the seed,
+# the run left to finish or cut by another instruction, the core reset or
+# the TAP reset. One seed in four plants a stuck bit in the macro that the
+# seed picks, and the run expects that fail bit alone. An entry of
+# BIST_MACROS is the text that picks a macro's instance and its fail bit.
+# Each run is judged as in bench_random.
+BIST_SEEDS ?= $(shell seq 1 60)
+BIST_DIR := $(CHECKS_DIR)/bench_random_bist
+BIST_MACROS := u_mem_s0b0:0 u_mem_s0b1:1 u_mem_s0b2:2 u_mem_s0b3:3 u_mem_s1b0:4 u_mem_s1b1:5 \
+    u_mem_s1b2:6 u_mem_s1b3:7 g_lane[0]:8 g_lane[1]:9 g_lane[2]:10 g_lane[3]:11
+
+# $(1) the folder, $(2) the cases' folder, $(3) the seeds; writes the file
+# list and the runs
+define bist_rows
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RANDOM_DESIGN) $(BENCH_NETLIST_SUFFIX) > $(1)/bench.f && \
+	macros=($(BIST_MACROS)); \
+	for seed in $(3); do \
+	    fault=""; \
+	    if [ $$((seed % 4)) -eq 0 ]; then \
+	        entry=$${macros[$$((seed / 4 % 12))]}; fault=" +sram_fault=$${entry%%:*} +expect_fail=$${entry#*:}"; \
+	    fi; \
+	    echo "+test=random_bist +seed=$$seed +case_dir=$(abspath $(2))/seed_$$seed$$fault"; \
+	done > $(1)/runs.txt
+endef
+
+.PHONY: bench_random_bist bench_random_bist_fault
+bench_random_bist bench_random_bist_fault: SHELL := /bin/bash
+bench_random_bist: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIGN) $(RANDOM_MODEL)
+	@rm -rf $(BIST_DIR) && mkdir -p $(BIST_DIR)/cases
+	@printf '%s\n' $(BIST_SEEDS) | $(PIN) xargs -P $(THREADS) -n 2 python3 model/gen_random.py \
+	    --out $(BIST_DIR)/cases $(RESET_CASE_OPTIONS) > $(BIST_DIR)/cases.txt \
+	    || { echo "bench_random_bist: the model could not write the cases"; exit 1; }
+	@$(call bist_rows,$(BIST_DIR),$(BIST_DIR)/cases,$(BIST_SEEDS))
+	@$(call simulate_batch,$(BIST_DIR)/bench.f,$(BENCH_TOP),$(BIST_DIR)/runs.txt,$(BIST_DIR)/logs,$(BIST_DIR)/batch.log) \
+	    || { echo "bench_random_bist: the simulator stopped, see $(BIST_DIR)/batch.log"; exit 1; }
+	@$(call random_judge,$(BIST_DIR),bench_random_bist)
+
+# Seed 1 lets its BIST run finish. With a stuck bit in macro 1 and the run
+# told to expect fail bit 6 alone, it must fail on the fail bits.
+BIST_FAULT_DIR := $(CHECKS_DIR)/faults/bench_random_bist
+BIST_FAULT_SEED := 1
+
+bench_random_bist_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIGN) $(RANDOM_MODEL)
+	@rm -rf $(BIST_FAULT_DIR) && mkdir -p $(BIST_FAULT_DIR)/cases
+	@python3 model/gen_random.py --out $(BIST_FAULT_DIR)/cases $(RESET_CASE_OPTIONS) $(BIST_FAULT_SEED) \
+	    > $(BIST_FAULT_DIR)/cases.txt || { echo "bench_random_bist_fault: the model could not write the case"; exit 1; }
+	@$(call bist_rows,$(BIST_FAULT_DIR),$(BIST_FAULT_DIR)/cases,$(BIST_FAULT_SEED))
+	@sed -i 's/$$/ +sram_fault=u_mem_s0b1 +expect_fail=6/' $(BIST_FAULT_DIR)/runs.txt
+	@$(call simulate_batch,$(BIST_FAULT_DIR)/bench.f,$(BENCH_TOP),$(BIST_FAULT_DIR)/runs.txt,$(BIST_FAULT_DIR)/logs,$(BIST_FAULT_DIR)/batch.log) \
+	    || { echo "bench_random_bist_fault: the simulator stopped, see $(BIST_FAULT_DIR)/batch.log"; exit 1; }
+	@if ( $(call random_judge,$(BIST_FAULT_DIR),bench_random_bist) ) > $(BIST_FAULT_DIR)/judge.txt; then \
+	    echo "bench_random_bist_fault: the run passed with macro 1 failing where macro 6 was expected"; exit 1; fi
+	@grep -q "BIST fail bits" $(BIST_FAULT_DIR)/logs/1.log \
+	    || { echo "bench_random_bist_fault: the run failed without 'BIST fail bits', see $(BIST_FAULT_DIR)/logs/1.log"; exit 1; }
+	@echo "bench_random_bist_fault: fails as it should: $$(grep -m1 'BIST fail bits' $(BIST_FAULT_DIR)/logs/1.log)"

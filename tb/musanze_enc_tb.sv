@@ -14,6 +14,9 @@ module musanze_enc_tb;
     localparam int AHB_WAIT_LIMIT = 64;
     localparam int BIST_TCK_LIMIT = 600;
     localparam int MARCH_CYCLES = 5120;
+    // The plan gives no delay from Update-IR of MBIST_RUN to quiet ports. The bench allows what
+    // the directed bist run does, one tck cycle and 20 clk cycles.
+    localparam int BIST_GRACE = 38;
 
     localparam real HCLK_PERIOD_NS = 2.5;
     localparam real DRIVE_DELAY_NS = 0.1;
@@ -556,6 +559,21 @@ module musanze_enc_tb;
     int reset_out_tlast;
     int reset_last_transfer_edge;
 
+    // BIST requests of the random runs
+    bit bist_tracking;
+    bit bist_window;
+    int bist_edges;
+    int bist_start_cycle;
+    int bist_end_cycle;
+    int bist_end_index;
+    int bist_request_beats;
+    int bist_in_beats;
+    int bist_out_beats;
+    int bist_last_transfer_edge;
+    int bist_last_open_edge;
+    string bist_traffic;
+    bit chunks_unchecked;
+
     // Restarts the expected output at tile position first, so that tiles first to last - 1 follow.
     function automatic void expect_tiles(input int first, input int last);
         out_tile = first;
@@ -618,6 +636,15 @@ module musanze_enc_tb;
         end
     endfunction
 
+    // With a planted macro fault the coding differs from the model's, so only tiles are counted.
+    function automatic void count_chunk(input logic last);
+        chunks_seen++;
+        if (last === 1'b1) begin
+            last_tlast_cycle = cycle;
+            out_tile++;
+        end
+    endfunction
+
     // output monitor
     initial begin
         forever begin
@@ -654,6 +681,9 @@ module musanze_enc_tb;
                     end
                 end
             end else if (judging) begin
+                if (bist_window) begin
+                    bist_edges++;
+                end
                 if ($isunknown(m_axis_enc_tvalid)) begin
                     report_error("m_axis_enc_tvalid is unknown");
                 end
@@ -663,7 +693,27 @@ module musanze_enc_tb;
                 if (bist_quiet && (s_axis_pix_tready !== 1'b0 || m_axis_enc_tvalid !== 1'b0)) begin
                     report_error($sformatf("tready %b and tvalid %b while BIST runs", s_axis_pix_tready, m_axis_enc_tvalid));
                 end
-                if (stalled_before) begin
+                // Past its grace edges a BIST request keeps both ports quiet, and the chunk it cut is dropped.
+                if (bist_window && bist_edges > BIST_GRACE) begin
+                    if (s_axis_pix_tready !== 1'b0 || m_axis_enc_tvalid !== 1'b0) begin
+                        report_error($sformatf("tready %b and tvalid %b at clk edge %0d after the BIST request", s_axis_pix_tready, m_axis_enc_tvalid, bist_edges));
+                    end
+                    out_beat = 0;
+                end
+                if (bist_window) begin
+                    if (s_axis_pix_tready === 1'b1 || m_axis_enc_tvalid === 1'b1) begin
+                        bist_last_open_edge = bist_edges;
+                    end
+                    if (s_axis_pix_tvalid === 1'b1 && s_axis_pix_tready === 1'b1) begin
+                        bist_in_beats++;
+                        bist_last_transfer_edge = bist_edges;
+                    end
+                    if (m_axis_enc_tvalid === 1'b1 && m_axis_enc_tready === 1'b1) begin
+                        bist_out_beats++;
+                        bist_last_transfer_edge = bist_edges;
+                    end
+                end
+                if (stalled_before && !bist_window) begin
                     if (m_axis_enc_tvalid !== 1'b1 || m_axis_enc_tdata !== stalled_data || m_axis_enc_tlast !== stalled_last) begin
                         report_error($sformatf("output changed while stalled: tvalid %b, tdata %h tlast %b after %h tlast %b",
                             m_axis_enc_tvalid, m_axis_enc_tdata, m_axis_enc_tlast, stalled_data, stalled_last));
@@ -680,7 +730,11 @@ module musanze_enc_tb;
                         report_error($sformatf("tlast on beat %0d of a chunk", out_beat));
                     end
                     if (out_beat == 3) begin
-                        check_chunk(chunk_beats, m_axis_enc_tlast);
+                        if (chunks_unchecked) begin
+                            count_chunk(m_axis_enc_tlast);
+                        end else begin
+                            check_chunk(chunk_beats, m_axis_enc_tlast);
+                        end
                         if (m_axis_enc_tlast === 1'b1) begin
                             tiles_out++;
                         end
@@ -862,6 +916,37 @@ module musanze_enc_tb;
     endtask
 
     // test access port
+    function automatic void open_bist_window();
+        bist_window = 1'b1;
+        bist_edges = 0;
+        bist_start_cycle = cycle;
+        bist_request_beats = beats_taken;
+        bist_traffic = traffic_now();
+    endfunction
+
+    function automatic void close_bist_window();
+        bist_window = 1'b0;
+        bist_end_cycle = cycle;
+        bist_end_index = send_index;
+        $display("ports after the BIST request at cycle %0d: %0d beats in and %0d beats out, the last at edge %0d; ready or valid last high at edge %0d",
+            bist_start_cycle, bist_in_beats, bist_out_beats, bist_last_transfer_edge, bist_last_open_edge);
+        bist_in_beats = 0;
+        bist_out_beats = 0;
+        bist_last_transfer_edge = 0;
+        bist_last_open_edge = 0;
+    endfunction
+
+    // at the falling tck edge of Update-IR
+    function automatic void instruction_updated(input logic [3:0] code);
+        if (bist_tracking) begin
+            if (code == IR_MBIST_RUN) begin
+                open_bist_window();
+            end else if (bist_window) begin
+                close_bist_window();
+            end
+        end
+    endfunction
+
     task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
         tms = tms_value;
         tdi = tdi_value;
@@ -895,6 +980,7 @@ module musanze_enc_tb;
             captured[i] = bit_out;
         end
         tap_step(1'b1, 1'b0, bit_out);
+        instruction_updated(code);
         tap_step(1'b0, 1'b0, bit_out);
         if (captured !== IR_CAPTURE) begin
             report_error($sformatf("instruction register captured %b, expected %b", captured, IR_CAPTURE));
@@ -2192,6 +2278,389 @@ module musanze_enc_tb;
         closing_counts(0, case_errors);
     endtask
 
+    // Random BIST requests: MBIST_RUN loaded at a point of the traffic drawn from +seed, and the
+    // run left to finish or cut by another instruction, the core reset or the TAP reset
+
+    localparam int BIST_DONE = 0;
+    localparam int BIST_ABORTED = 1;
+    localparam int BIST_EITHER = 2;
+    localparam int BIST_CLEARED = 3;
+
+    function automatic logic [3:0] draw_instruction();
+        logic [3:0] code;
+        case (draw(4))
+            0: return IR_MBIST_STATUS;
+            1: return IR_IDCODE;
+            2: return IR_BYPASS;
+            default: begin
+                code = 4'(draw(16));
+                while (code == IR_IDCODE || code == IR_BYPASS || code == IR_MBIST_RUN || code == IR_MBIST_STATUS) begin
+                    code = 4'(draw(16));
+                end
+                return code;
+            end
+        endcase
+    endfunction
+
+    // Waits until a clk cycle, polling done through MBIST_RUN's register if asked; done_cycle
+    // keeps the first poll that read it high.
+    task automatic wait_bist_cut(input int until_cycle, input bit polling, inout int done_cycle);
+        logic [31:0] value;
+        while (cycle < until_cycle) begin
+            if (polling) begin
+                tap_scan_dr(1, 32'h0, value);
+                if (value[0] === 1'b1) begin
+                    if (done_cycle < 0) begin
+                        done_cycle = cycle;
+                        if (done_cycle - bist_start_cycle < MARCH_CYCLES) begin
+                            report_error($sformatf("MBIST_RUN reads done %0d clk cycles after the request, a full March C- takes at least %0d",
+                                done_cycle - bist_start_cycle, MARCH_CYCLES));
+                        end
+                    end
+                end else if (value[0] !== 1'b0) begin
+                    report_error($sformatf("MBIST_RUN reads %b", value[0]));
+                end else if (done_cycle >= 0) begin
+                    report_error("MBIST_RUN reads done low after it read high");
+                end
+            end else begin
+                @(posedge clk);
+            end
+        end
+    endtask
+
+    task automatic check_status_running(input int from_cycle);
+        while (cycle - from_cycle < 400) begin
+            @(posedge clk);
+        end
+        check_register(ADDR_STATUS, 32'h3, 32'h3, "STATUS while BIST runs");
+    endtask
+
+    // the instruction just loaded, then MBIST_STATUS
+    task automatic read_after_bist(input logic [3:0] code, output logic [12:0] status);
+        logic [31:0] value;
+        if (code == IR_IDCODE) begin
+            check_idcode("after BIST");
+        end else if (code != IR_MBIST_STATUS) begin
+            tap_scan_dr(8, 32'h5A, value);
+            if (value[7:1] !== 7'h5A || value[0] !== 1'b0) begin
+                report_error($sformatf("instruction %b passes %h for %h after BIST, not as BYPASS", code, value[7:0], 8'h5A));
+            end
+        end
+        if (code != IR_MBIST_STATUS) begin
+            tap_load_ir(IR_MBIST_STATUS);
+        end
+        read_bist_status(status);
+    endtask
+
+    task automatic judge_bist_status(input logic [12:0] status, input logic [11:0] expected_fails, input int rule, input string when);
+        bit done_right;
+        done_right = status === {expected_fails, 1'b1};
+        case (rule)
+            BIST_DONE: begin
+                if (status[0] !== 1'b1) begin
+                    report_error($sformatf("MBIST_STATUS %s reads done low: status %b", when, status));
+                end else if (!done_right) begin
+                    report_error($sformatf("BIST fail bits %b %s, expected %b", status[12:1], when, expected_fails));
+                end
+            end
+            BIST_ABORTED: begin
+                if (status[0] !== 1'b0) begin
+                    report_error($sformatf("MBIST_STATUS %s reads done %b, expected done low for an abandoned run: status %b", when, status[0], status));
+                end
+            end
+            BIST_EITHER: begin
+                if (status[0] !== 1'b0 && !done_right) begin
+                    report_error($sformatf("MBIST_STATUS %s reads %b, expected done low or done with fail bits %b", when, status, expected_fails));
+                end
+            end
+            default: begin
+                if (status !== 13'd0) begin
+                    report_error($sformatf("MBIST_STATUS %s reads %b, expected 0 once the core reset has cleared the results", when, status));
+                end
+            end
+        endcase
+        $display("MBIST_STATUS %s: %b", when, status);
+    endtask
+
+    // A counter after BIST holds either its count since BIST ended or that added to its count
+    // before the request, as the plan does not say whether BIST clears it.
+    task automatic check_counter_after_bist(input logic [11:0] addr, input longint after, input longint before_low, input longint before_high,
+                                            output string reading);
+        logic [31:0] data;
+        int waits;
+        ahb_read(addr, data, waits);
+        if (!$isunknown(data) && longint'(data) == after && before_low == 0) begin
+            reading = "either";
+        end else if (!$isunknown(data) && longint'(data) == after) begin
+            reading = "cleared";
+        end else if (!$isunknown(data) && longint'(data) >= after + before_low && longint'(data) <= after + before_high) begin
+            reading = "kept";
+        end else begin
+            reading = "wrong";
+            report_error($sformatf("%s after BIST reads %0d, expected %0d, or %0d to %0d with the count before BIST", counter_name(addr), data, after,
+                after + before_low, after + before_high));
+        end
+    endtask
+
+    // Coding restarts at the first tuser beat that the input presents after BIST. The expected
+    // output is set at once, before a chunk of the restart can come out.
+    task automatic expect_after_bist(output int first_tile, output int malformed, output string restart);
+        int restart_beat;
+        int coded;
+        restart_beat = next_frame_beat(bist_end_index);
+        if (restart_beat < 0) begin
+            first_tile = n_tiles;
+            malformed = 0;
+            restart = "no frame start follows";
+        end else begin
+            first_tile = coded_tile_from(restart_beat);
+            judge_input(restart_beat, malformed, coded);
+            if (first_tile >= 0) begin
+                restart = $sformatf("restart at beat %0d, tile %0d of the case", restart_beat, first_tile);
+                if (coded != n_tiles - first_tile) begin
+                    stop_on_error($sformatf("beats from %0d make %0d tiles by the pixel input table, tiles.hex has %0d from tile %0d", restart_beat, coded, n_tiles - first_tile, first_tile));
+                end
+            end else begin
+                restart = $sformatf("restart at beat %0d, whose tile is discarded", restart_beat);
+                load_restart(restart_beat);
+                first_tile = 0;
+            end
+        end
+        expect_tiles(first_tile, n_tiles);
+        tiles_out = 0;
+    endtask
+
+    task automatic run_random_bist();
+        logic [11:0] expected_fails;
+        logic [12:0] status;
+        logic [3:0] code;
+        string fault;
+        string ending;
+        string restart;
+        string readings;
+        string reading;
+        int expect_fail;
+        int frame_limit;
+        int kind;
+        int cut_delay;
+        int done_cycle;
+        int rule;
+        int hold;
+        int first_tile;
+        int malformed;
+        bit polling;
+        bit rerun;
+        real hold_ns;
+        logic bit_out;
+        longint tiles_before;
+        longint bins_low;
+        longint bins_high;
+        longint errors_low;
+        longint errors_high;
+
+        expected_fails = '0;
+        if ($value$plusargs("expect_fail=%d", expect_fail)) begin
+            if (expect_fail < 0 || expect_fail > 11) begin
+                stop_on_error($sformatf("+expect_fail=%0d names no fail bit", expect_fail));
+            end
+            expected_fails[expect_fail] = 1'b1;
+        end
+        fault = "";
+        void'($value$plusargs("sram_fault=%s", fault));
+        chunks_unchecked = fault.len() > 0;
+        bist_tracking = 1'b1;
+
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+        @(posedge clk);
+
+        stage = "test access before BIST";
+        tap_reset_by_tms();
+        check_idcode("after reset");
+        if (draw(3) == 0) begin
+            tap_load_ir(IR_MBIST_STATUS);
+            read_bist_status(status);
+            if (status !== 13'd0) begin
+                report_error($sformatf("MBIST_STATUS reads %b with no BIST run since the core reset", status));
+            end
+        end
+
+        // the request, in most runs before the last frame start
+        frame_limit = last_frame_beat();
+        if (frame_limit < 1 || draw(8) == 0) begin
+            frame_limit = n_beats;
+        end
+        wait_for_point(1 + draw(frame_limit), draw_delay());
+        maybe_wait_output();
+        maybe_hold_output();
+        stage = "BIST request";
+        tap_load_ir(IR_MBIST_RUN);
+        release_output_later();
+
+        // how the run ends, and when
+        kind = draw(4);
+        case (draw(3))
+            0: cut_delay = draw(400);
+            1: cut_delay = draw(5000);
+            default: cut_delay = 4500 + draw(2500);
+        endcase
+        polling = draw(2) == 0;
+        if (kind == 0 || cut_delay > 900) begin
+            fork
+                check_status_running(bist_start_cycle);
+            join_none
+        end
+        stage = "BIST";
+        done_cycle = -1;
+        rerun = 1'b0;
+        tiles_before = 0;
+        bins_low = 0;
+        bins_high = 0;
+        errors_low = 0;
+        errors_high = 0;
+        if (kind == 0) begin
+            poll_bist_done(bist_start_cycle, done_cycle);
+            if (done_cycle >= 0 && done_cycle - bist_start_cycle < MARCH_CYCLES) begin
+                report_error($sformatf("BIST done after %0d clk cycles, a full March C- takes at least %0d", done_cycle - bist_start_cycle, MARCH_CYCLES));
+            end
+            cut_delay = done_cycle - bist_start_cycle + draw(2000);
+        end
+        wait_bist_cut(bist_start_cycle + cut_delay, polling, done_cycle);
+
+        // counts before the request, for a counter that BIST leaves
+        if (kind != 2) begin
+            tiles_before = longint'(tiles_out);
+            bins_low = bins_of_tiles(0, tiles_out - 1);
+            bins_high = bins_of_tiles(0, tiles_received(beats_taken) - 1);
+            errors_low = longint'(errors_received(bist_request_beats));
+            errors_high = longint'(errors_received(beats_taken));
+        end
+
+        case (kind)
+            0, 1: begin
+                code = draw_instruction();
+                tap_load_ir(code);
+                expect_after_bist(first_tile, malformed, restart);
+                if (done_cycle >= 0) begin
+                    rule = BIST_DONE;
+                end else if (bist_end_cycle - bist_start_cycle < MARCH_CYCLES) begin
+                    rule = BIST_ABORTED;
+                end else begin
+                    rule = BIST_EITHER;
+                end
+                ending = $sformatf("instruction %b loaded %0d clk cycles after the request, done %s", code, bist_end_cycle - bist_start_cycle,
+                    done_cycle >= 0 ? "seen" : "not seen");
+                read_after_bist(code, status);
+                judge_bist_status(status, expected_fails, rule, "after the instruction changed");
+            end
+            2: begin
+                // anywhere in a clk cycle, for at least three whole cycles
+                case (draw(3))
+                    0: hold = 3 + draw(6);
+                    1: hold = 3 + draw(200);
+                    default: hold = 200 + draw(3000);
+                endcase
+                rerun = draw(3) != 0;
+                @(posedge clk);
+                #(draw_offset_ns());
+                rst_n = 1'b0;
+                close_bist_window();
+                ending = $sformatf("core reset %0d clk cycles after the request for %0d cycles, done %s", cycle - bist_start_cycle, hold,
+                    done_cycle >= 0 ? "seen" : "not seen");
+                repeat (hold) begin
+                    @(posedge clk);
+                end
+                if (!rerun) begin
+                    // MBIST_STATUS loaded in the reset reads the cleared results.
+                    tap_load_ir(IR_MBIST_STATUS);
+                    read_bist_status(status);
+                    judge_bist_status(status, expected_fails, BIST_CLEARED, "in the core reset");
+                    ending = {ending, ", MBIST_STATUS loaded in it"};
+                end
+                @(posedge clk);
+                #(draw_offset_ns());
+                rst_n = 1'b1;
+                release_cycle = cycle + 1;
+                if (rerun) begin
+                    // MBIST_RUN is still the instruction, so BIST starts again.
+                    open_bist_window();
+                    stage = "BIST after the core reset";
+                    done_cycle = -1;
+                    fork
+                        check_status_running(bist_start_cycle);
+                    join_none
+                    poll_bist_done(bist_start_cycle, done_cycle);
+                    if (done_cycle >= 0 && done_cycle - bist_start_cycle < MARCH_CYCLES) begin
+                        report_error($sformatf("BIST after the core reset done after %0d clk cycles, a full March C- takes at least %0d",
+                            done_cycle - bist_start_cycle, MARCH_CYCLES));
+                    end
+                    wait_bist_cut(cycle + draw(1000), 1'b0, done_cycle);
+                    code = draw_instruction();
+                    tap_load_ir(code);
+                    expect_after_bist(first_tile, malformed, restart);
+                    ending = {ending, $sformatf(", BIST again after it, then instruction %b", code)};
+                    read_after_bist(code, status);
+                    judge_bist_status(status, expected_fails, BIST_DONE, "after BIST again");
+                end else begin
+                    bist_end_index = send_index;
+                    expect_after_bist(first_tile, malformed, restart);
+                end
+            end
+            default: begin
+                // the TAP reset with the test clock running, released clear of a rising edge
+                hold_ns = draw(2) == 0 ? 1.0 + real'(draw(1900)) / 100.0 : 20.0 + real'(draw(380));
+                #(real'(draw(2000)) / 100.0);
+                trst_n = 1'b0;
+                close_bist_window();
+                expect_after_bist(first_tile, malformed, restart);
+                if (done_cycle >= 0 || bist_end_cycle - bist_start_cycle >= MARCH_CYCLES) begin
+                    rule = BIST_EITHER;
+                end else begin
+                    rule = BIST_ABORTED;
+                end
+                ending = $sformatf("TAP reset %0d clk cycles after the request for %0.2f ns, done %s", bist_end_cycle - bist_start_cycle, hold_ns,
+                    done_cycle >= 0 ? "seen" : "not seen");
+                #(hold_ns);
+                @(negedge tck);
+                #(0.5 + real'(draw(850)) / 100.0);
+                tms = 1'b0;
+                trst_n = 1'b1;
+                tap_step(1'b0, 1'b0, bit_out);
+                check_idcode("in the first scan after the TAP reset");
+                tap_load_ir(IR_MBIST_STATUS);
+                read_bist_status(status);
+                judge_bist_status(status, expected_fails, rule, "after the TAP reset");
+            end
+        endcase
+        stage = "after BIST";
+        $display("BIST request at cycle %0d after %0d beats (%s); %s%s; %s", bist_start_cycle, bist_request_beats, bist_traffic, ending,
+            polling ? ", polled" : "", restart);
+        if (fault.len() > 0) begin
+            $display("macro fault %s, fail bits expected %b, chunks not compared", fault, expected_fails);
+        end
+        repeat (40) @(posedge hclk);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS after BIST");
+
+        wait_output_done();
+        if (tiles_out != n_tiles - first_tile) begin
+            report_error($sformatf("%0d tiles seen on the output after BIST, expected %0d", tiles_out, n_tiles - first_tile));
+        end
+        stage = "reading the counters";
+        check_counter_after_bist(ADDR_TILE_COUNT, longint'(n_tiles - first_tile), tiles_before, tiles_before, reading);
+        readings = {"TILE_COUNT ", reading};
+        if (!chunks_unchecked) begin
+            check_counter_after_bist(ADDR_BIN_COUNT, bins_of_tiles(first_tile, n_tiles - 1), bins_low, bins_high, reading);
+            readings = {readings, ", BIN_COUNT ", reading};
+        end
+        check_counter_after_bist(ADDR_ERROR_COUNT, longint'(malformed), errors_low, errors_high, reading);
+        readings = {readings, ", ERROR_COUNT ", reading};
+        $display("counters after BIST: %s", readings);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+    endtask
+
     // bench state at time 0
     function automatic void clear_bench_state();
         rst_n = 1'b0;
@@ -2210,6 +2679,19 @@ module musanze_enc_tb;
         tms = 1'b1;
         tdi = 1'b0;
         trst_n = 1'b0;
+        bist_tracking = 1'b0;
+        bist_window = 1'b0;
+        bist_edges = 0;
+        bist_start_cycle = 0;
+        bist_end_cycle = 0;
+        bist_end_index = 0;
+        bist_request_beats = 0;
+        bist_in_beats = 0;
+        bist_out_beats = 0;
+        bist_last_transfer_edge = 0;
+        bist_last_open_edge = 0;
+        bist_traffic = "";
+        chunks_unchecked = 1'b0;
         scan_en = 1'b0;
         scan_mode = 1'b0;
         scan_in = '0;
@@ -2283,7 +2765,7 @@ module musanze_enc_tb;
             "edges": load_case("edges");
             "malformed": load_case("malformed");
             "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist": load_case("short");
-            "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap": load_case("random");
+            "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap", "random_bist": load_case("random");
             "bist_fault": case_name = "none";
             default: stop_on_error($sformatf("unknown test '%s'", test_name));
         endcase
@@ -2295,8 +2777,11 @@ module musanze_enc_tb;
         end
 
         // The reset runs take gaps and stalls in half of the seeds.
-        if (test_name == "random_reset_core" || test_name == "random_reset_ahb" || test_name == "random_reset_tap") begin
+        if (test_name == "random_reset_core" || test_name == "random_reset_ahb" || test_name == "random_reset_tap" || test_name == "random_bist") begin
             random_state[RESET_STREAM] = 32'h2545_F491 ^ (seed << 12);
+            if (test_name == "random_bist") begin
+                random_state[RESET_STREAM] = random_state[RESET_STREAM] ^ 32'h5BD1_E995;
+            end
             repeat (8) begin
                 void'(next_random(RESET_STREAM));
             end
@@ -2328,6 +2813,7 @@ module musanze_enc_tb;
             "random_reset_core": run_random_reset_core();
             "random_reset_ahb": run_random_reset_ahb();
             "random_reset_tap": run_random_reset_tap();
+            "random_bist": run_random_bist();
             "ahb_regs": run_ahb_regs();
             "bist": run_bist(1'b0);
             "bist_fault": run_bist(1'b1);
