@@ -2435,11 +2435,14 @@ module musanze_enc_tb;
         logic [12:0] status;
         logic [3:0] code;
         string fault;
+        string request_traffic;
         string ending;
         string restart;
         string readings;
         string reading;
         int expect_fail;
+        int request_cycle;
+        int request_beats;
         int frame_limit;
         int kind;
         int cut_delay;
@@ -2498,6 +2501,9 @@ module musanze_enc_tb;
         maybe_hold_output();
         stage = "BIST request";
         tap_load_ir(IR_MBIST_RUN);
+        request_cycle = bist_start_cycle;
+        request_beats = bist_request_beats;
+        request_traffic = bist_traffic;
         release_output_later();
 
         // how the run ends, and when
@@ -2636,7 +2642,7 @@ module musanze_enc_tb;
             end
         endcase
         stage = "after BIST";
-        $display("BIST request at cycle %0d after %0d beats (%s); %s%s; %s", bist_start_cycle, bist_request_beats, bist_traffic, ending,
+        $display("BIST request at cycle %0d after %0d beats (%s); %s%s; %s", request_cycle, request_beats, request_traffic, ending,
             polling ? ", polled" : "", restart);
         if (fault.len() > 0) begin
             $display("macro fault %s, fail bits expected %b, chunks not compared", fault, expected_fails);
