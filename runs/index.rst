@@ -161,7 +161,7 @@ Records of runs outside the layout flow:
   drawn point, pass on the RTL, and the plan leaves open how soon the ports
   go quiet after ``rst_n`` falls.
 * :doc:`r20_random_bist`: random BIST requests in the bench, at f2bbd06;
-  3,000 runs of 3,000 random cases, each with MBIST_RUN loaded in
+  5,000 runs of 5,000 random cases, each with MBIST_RUN loaded in
   mid-traffic and the run finished or cut by another instruction, the core
   reset or the TAP reset, pass on the RTL, and the plan leaves open how soon
   the ports go quiet, the beats taken before BIST starts again after a core

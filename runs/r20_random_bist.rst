@@ -74,6 +74,7 @@ the fail bits::
 Both targets take 33 s on 8 threads, run alone, and CI runs them as the step
 ``random_bist_bench`` after ``random_reset_bench``. The twelve runs that
 sign-off makes gave the same logs byte for byte as before the change.
+
 The bench built by Verilator passed ``random_bist`` on seeds 1, 2, 4, 11,
 30, 36, 44 and 51 and the directed ``bist``, ``bist_fault``, ``workload``
 and ``reset_core`` runs. ``make bench_random_reset`` (90 runs) and ``make
@@ -82,10 +83,10 @@ bench_random`` on seeds 1 to 40 (80 runs) still pass.
 Results
 -------
 
-Seeds 1 to 3,000, one run each, all passed on the RTL. Seeds 1 to 1,000
+Seeds 1 to 5,000, one run each, all passed on the RTL. Seeds 1 to 1,000
 ran on the bench of the first commit, whose summary line gave the cycle of
 BIST starting again in place of the request's where a core reset kept
-MBIST_RUN. The next commit mended that line alone, and seeds 1,001 to 3,000
+MBIST_RUN. The next commit mended that line alone, and seeds 1,001 to 5,000
 ran on it.
 
 =============== ====== ============ ============= =======================
@@ -93,11 +94,12 @@ seeds           runs   planted      batch         whole target, 8 threads
 =============== ====== ============ ============= =======================
 1 to 1,000      1,000  250          184 s         407 s
 1,001 to 3,000  2,000  500          393 s         826 s
+3,001 to 5,000  2,000  500          541 s         1,043 s
 =============== ====== ============ ============= =======================
 
 ::
 
-    2000 rows, 1 compiles, 393.13 s
+    2000 rows, 1 compiles, 540.66 s
     FIGURE bench_random_bist_runs_passed 2000 of 2000
 
 The request met the ports as follows, by their state at Update-IR.
@@ -105,36 +107,36 @@ The request met the ports as follows, by their state at Update-IR.
 ================================= =====
 ports at the request              runs
 ================================= =====
-input taking beats, output idle   1,206
-input taking beats, output moves  45
-input taking beats, output stall  419
-input held, output idle           905
-input held, output moves          30
-input held, output stalled        344
-input done                        51
+input taking beats, output idle   2,072
+input taking beats, output moves  75
+input taking beats, output stall  718
+input held, output idle           1,400
+input held, output moves          41
+input held, output stalled        601
+input done                        93
 ================================= =====
 
 =============================== ============ ============================
 ending                          runs         MBIST_STATUS after it
 =============================== ============ ============================
-another instruction, under      537          done low in all
+another instruction, under      904          done low in all
 5,120 cycles
-another instruction, later      954          done with the expected fail
-                                             bits in all (246 with one
+another instruction, later      1,596        done with the expected fail
+                                             bits in all (397 with one
                                              planted fail)
-core reset, MBIST_RUN kept      506          done again with the expected
+core reset, MBIST_RUN kept      851          done again with the expected
                                              fail bits in all
-core reset, MBIST_STATUS loaded 254          0 in the reset in all
+core reset, MBIST_STATUS loaded 416          0 in the reset in all
 in it
-TAP reset, under 5,120 cycles   559          done low in all
-TAP reset, later                190          done in 189, done low in 1
+TAP reset, under 5,120 cycles   923          done low in all
+TAP reset, later                310          done in 309, done low in 1
 =============================== ============ ============================
 
-The instruction that ended a run without a reset was MBIST_STATUS in 397
-runs, IDCODE in 372, BYPASS in 361 and an unlisted code in 361. The bench polled done in
-1,488 runs. After the run, coding restarted at a frame start whose tile is
-coded in 2,140 runs and at a ``tuser`` beat whose tile is discarded in 636,
-and no frame start followed in 224.
+The instruction that ended a run without a reset was MBIST_STATUS in 660
+runs, IDCODE in 620, BYPASS in 622 and an unlisted code in 598. The bench
+polled done in 2,478 runs. After the run, coding restarted at a frame start
+whose tile is coded in 3,535 runs and at a ``tuser`` beat whose tile is
+discarded in 1,073, and no frame start followed in 392.
 
 Open points in the specification
 --------------------------------
@@ -144,14 +146,15 @@ No run failed, and none of the following is taken as a fault of the RTL.
 The plan gives no delay from Update-IR of MBIST_RUN to the ports going
 quiet, and the interface's table says that coding stops at once. The last
 clk edge after Update-IR with ``tready`` or ``tvalid`` high was the 13th in
-2,197 runs and the 14th in one (seed 2,540), and both were low throughout
-in 734. Transfers completed up to that edge, the last at the 13th edge in
-1,206 runs and at the 14th in seed 2,540. A beat taken there
-belongs to a tile that BIST cuts, and a chunk beat to a chunk whose rest
-never comes. The bench allows 38 edges, as the directed run does.
+3,681 runs and the 14th in one (seed 2,540), and both were low throughout
+in 1,207. Transfers completed up to that edge, the last at the 13th edge in
+2,040 runs and at the 14th in seed 2,540 (``make bench_random_bist
+BIST_SEEDS=2540`` repeats it). A beat taken there belongs to a tile that
+BIST cuts, and a chunk beat to a chunk whose rest never comes. The bench
+allows 38 edges, as the directed run does.
 
 The plan says that BIST starts again after the release of a core reset
-while MBIST_RUN is still the instruction, but not when. In 492 of the 506
+while MBIST_RUN is still the instruction, but not when. In 829 of the 851
 such runs the input port took one to three beats between the release and
 BIST taking the macros, ``tready`` high last at the sixth clk edge after
 the release. Those beats are dropped, or a frame start among them is lost
@@ -160,14 +163,14 @@ expected in every run.
 
 The plan says that the TAP reset abandons a BIST run in progress with done
 low. It does not say whether a run that has finished, with MBIST_RUN still
-loaded, is in progress. In 189 runs whose TAP reset came 5,120 cycles or
+loaded, is in progress. In 309 runs whose TAP reset came 5,120 cycles or
 more after the request, MBIST_STATUS then read done high with the expected
 fail bits. The bench takes done low, or done with the fail bits, after such
 a late TAP reset.
 
 The plan does not say whether BIST clears TILE_COUNT, BIN_COUNT and
-ERROR_COUNT. Wherever the two readings differed (1,453 reads of TILE_COUNT,
-1,604 of BIN_COUNT and 973 of ERROR_COUNT) the counter had kept its count
+ERROR_COUNT. Wherever the two readings differed (2,388 reads of TILE_COUNT,
+2,664 of BIN_COUNT and 1,600 of ERROR_COUNT) the counter had kept its count
 from before the request, and in no run was it cleared.
 
 The fail bits of a run cut before done are not defined, and the bench reads
