@@ -153,7 +153,16 @@ MBIST_RUN's own register, which captures done. Loading another instruction
 ends the run, or aborts it with done low if it has not finished, and the
 encoder restarts as after a core reset, waiting for a frame start. Done and
 the fail bits stay readable through MBIST_STATUS until the next run starts or
-the core is reset.
+the core is reset, so a TAP reset after a finished run leaves them as they
+are. BIST leaves TILE_COUNT, BIN_COUNT and ERROR_COUNT as they are.
+
+The request reaches the core through a synchronizer, so the pixel input and
+the coded output stop within one ``tck`` cycle and 20 ``clk`` cycles of
+Update-IR. A transfer that completes before then belongs to a tile or chunk
+that BIST cuts and is lost with it. After a core reset with MBIST_RUN still
+the instruction, BIST starts again a few cycles after the release, and the
+input can take up to three beats before it does. Those beats are dropped,
+and a frame start among them is lost with its tile.
 
 Where requests meet
 -------------------
@@ -172,9 +181,10 @@ the input and the lanes on one slot        never: the input fills the other
                                            slot and waits for it to be freed
 AHB access while the core is in reset      CTRL and STATUS work; counters read
                                            0 at once
-BIST request while coding                  coding stops at once, output and
-                                           input go quiet, and after BIST the
-                                           encoder waits for a frame start
+BIST request while coding                  coding stops, output and input go
+                                           quiet within one ``tck`` cycle and
+                                           20 ``clk`` cycles, and after BIST
+                                           the encoder waits for a frame start
 counter read while it changes              a value that it held during the
                                            read
 ``tuser`` or ``tlast`` out of place        as in the pixel input table

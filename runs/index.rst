@@ -156,11 +156,11 @@ Records of runs outside the layout flow:
 * :doc:`r18_random_bench`: random runs of the bench, at 311e0ab; 4,000
   runs of 2,000 random streams with malformed tiles pass on the RTL, and
   400 runs of 200 of them on the final netlist.
-* :doc:`r19_random_resets`: random resets in the bench, at 9f1c172; 9,000
+* :doc:`r19_random_resets`: random resets in the bench, at e964fa2; 9,000
   runs of 3,000 random cases, each with one core, fabric or TAP reset at a
   drawn point, pass on the RTL, and the plan leaves open how soon the ports
   go quiet after ``rst_n`` falls.
-* :doc:`r20_random_bist`: random BIST requests in the bench, at f2bbd06;
+* :doc:`r20_random_bist`: random BIST requests in the bench, at 68363ff and 59f75d6;
   5,000 runs of 5,000 random cases, each with MBIST_RUN loaded in
   mid-traffic and the run finished or cut by another instruction, the core
   reset or the TAP reset, pass on the RTL, and the plan leaves open how soon

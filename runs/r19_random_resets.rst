@@ -7,7 +7,7 @@ reset twice at fixed beat counts, and the TAP reset with the test clock
 stopped and BYPASS loaded. The random runs of r18 hold no reset after
 start-up. This record adds runs that assert one reset of one domain at a
 point drawn from the seed, on random cases of several frames, and sweeps
-them on the RTL, at 9f1c172.
+them on the RTL, at e964fa2.
 
 What changed
 ------------
@@ -163,8 +163,14 @@ it is in reset.
 What was not run
 ----------------
 
-The placed or routed netlist was not swept: the build folder holds no
-netlist, and no layout was built for it. Two resets at once, resets with
+On the final netlist of r16's build (``RANDOM_DESIGN`` as for
+``bench_random``), seeds 1 to 300 passed as well, 900 of 900 runs in
+1,681 s of the simulator on 7 threads::
+
+    900 rows, 1 compiles, 1680.74 s
+    FIGURE bench_random_reset_runs_passed 900 of 900
+
+Two resets at once, resets with
 BIST running or MBIST_RUN loaded, and resets in scan mode stay with the
 directed runs. STATUS bit 0 after a counter read that the core reset
 interrupted is not checked, nor ``ahb_hreadyout`` during the fabric reset

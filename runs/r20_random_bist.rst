@@ -7,7 +7,7 @@ idle, let it finish and read it. The random reset runs (run record
 that requests BIST through the TAP in mid-traffic and ends the run in each
 of the ways that the plan (Test, Clocks, resets and modes) and the
 interface page (Test access port, Where requests meet) define, and sweeps
-it on the RTL, at f2bbd06.
+it on the RTL, at 68363ff and 59f75d6.
 
 What changed
 ------------
@@ -56,7 +56,8 @@ the run. After the run the output must be the model's from the first
 ``tuser`` beat presented to the port, using the restart vectors where that
 beat's tile is discarded, with every tile seen. The plan does not say
 whether BIST clears the counters, so each may read its count since the run
-ended, or that count added to its count before the request.
+ended, or that count added to its count before the request (the check
+was made strict later, see below).
 
 One seed in four plants a stuck bit in the macro that the seed picks
 (``+sram_fault=``) and tells the run which fail bit to expect alone
@@ -175,6 +176,23 @@ from before the request, and in no run was it cleared.
 
 The fail bits of a run cut before done are not defined, and the bench reads
 only done after one.
+
+The interface (Test access port, Where requests meet) now settles these
+points as the runs found them: the ports stop within one test clock cycle
+and 20 clk cycles of Update-IR, up to three beats can be taken between a
+core reset's release and BIST starting again, a TAP reset leaves the
+results of a finished run readable, and BIST leaves the counters as they
+are. The bench then holds the counters to their kept counts: a counter
+that reads only its count since BIST is an error. 400 runs of seeds 1 to
+400 passed with that check, and on a copy of the RTL whose configuration
+slave takes the datapath's reset, which BIST asserts, the runs of seeds 1,
+105 and 111 failed as they should::
+
+    ERROR at 76969.620 ns: TILE_COUNT after BIST reads 0, its count since BIST alone, expected 4 to 4 with the count before BIST
+    FIGURE bench_random_bist_runs_passed 0 of 3
+
+That copy was made by hand in a folder outside the build and is not a make
+target.
 
 What was not run
 ----------------

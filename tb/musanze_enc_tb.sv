@@ -2382,8 +2382,8 @@ module musanze_enc_tb;
         $display("MBIST_STATUS %s: %b", when, status);
     endtask
 
-    // A counter after BIST holds either its count since BIST ended or that added to its count
-    // before the request, as the plan does not say whether BIST clears it.
+    // BIST leaves the counters alone, so a counter after BIST holds its count since BIST ended
+    // added to its count before the request. Only a core reset clears them.
     task automatic check_counter_after_bist(input logic [11:0] addr, input longint after, input longint before_low, input longint before_high,
                                             output string reading);
         logic [31:0] data;
@@ -2393,6 +2393,8 @@ module musanze_enc_tb;
             reading = "either";
         end else if (!$isunknown(data) && longint'(data) == after) begin
             reading = "cleared";
+            report_error($sformatf("%s after BIST reads %0d, its count since BIST alone, expected %0d to %0d with the count before BIST",
+                counter_name(addr), data, after + before_low, after + before_high));
         end else if (!$isunknown(data) && longint'(data) >= after + before_low && longint'(data) <= after + before_high) begin
             reading = "kept";
         end else begin
