@@ -197,10 +197,19 @@ target.
 What was not run
 ----------------
 
-The placed or routed netlist was not swept. A BIST request while the core
+On the final netlist of r16's build, seeds 1 to 120 passed as well, 120 of
+120 runs in 183 s of the simulator on 8 threads, with the strict counter
+check::
+
+    120 rows, 1 compiles, 183.24 s
+    FIGURE bench_random_bist_runs_passed 120 of 120
+
+A BIST request while the core
 is in reset, MBIST_RUN loaded again while it is the instruction, a TAP
 reset with the test clock stopped during BIST, a fabric reset during BIST
 and counter reads while BIST runs are not drawn. STATUS is not read between
-done and the end of the run. Two planted faults at once are not drawn. CI's
-step was timed alone, not in a whole CI run. Line and branch coverage of
+done and the end of the run. Two planted faults at once are not drawn. CI from a
+clean clone of 638d9a2 with an empty home folder passed: 10 steps, 0
+failed, in 23 minutes 17 seconds on 7 cores, the random BIST step 32 s of
+it. Line and branch coverage of
 the new run was not measured.
