@@ -11,6 +11,8 @@ module byte_pack #(
 ) (
     input  logic                   clk,
     input  logic                   rst,
+    // clears tvalid one edge before the datapath takes a reset
+    input  logic                   port_rst,
 
     input  logic [LANES-1:0]       chunk_valid,
     input  logic [LANES-1:0]       chunk_eot,
@@ -128,7 +130,7 @@ module byte_pack #(
     assign out_load = ~out_valid_q | m_axis_enc_tready;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || port_rst) begin
             out_valid_q <= 1'b0;
         end else if (out_load) begin
             out_valid_q <= skid_valid_q | issue;

@@ -10,6 +10,7 @@ module mbist_ctrl (
     input  logic        rst,
     input  logic        bist_req_tck,
     output logic        bist_sel,
+    output logic        bist_sel_next,
     output logic        bist_we,
     output logic        bist_re,
     output logic        bist_val,
@@ -197,6 +198,17 @@ module mbist_ctrl (
     end
 
     assign bist_sel    = bist_sel_q;
+
+    // The value that bist_sel takes at the next edge: the sequencer sets it
+    // in IDLE on the request, holds it in the other states, which it enters
+    // only with it set, and clears it when the request falls or on reset.
+    // The stream ports use it to clear their flags one edge early.
+    assign bist_sel_next = !rst && req_synced;
+
+    assert property (@(posedge clk) bist_sel_next === 1'b1 |=> bist_sel_q === 1'b1)
+        else $error("bist_sel low after an edge at which bist_sel_next was high");
+    assert property (@(posedge clk) bist_sel_next === 1'b0 |=> bist_sel_q === 1'b0)
+        else $error("bist_sel high after an edge at which bist_sel_next was low");
     assign bist_we     = stage2_we_q;
     assign bist_re     = stage2_re_q;
     assign bist_val    = stage2_val_q;

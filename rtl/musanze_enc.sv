@@ -49,18 +49,37 @@ module musanze_enc #(
 
     // reset and BIST hold
     logic core_rst;
+    logic core_rst_early;
     logic dp_rst;
+    logic port_rst;
     logic bist_sel;
+    logic bist_sel_next;
 
     reset_sync u_rst_sync (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .scan_mode (scan_mode),
-        .rst_out   (core_rst)
+        .rst_out   (core_rst),
+        .rst_early (core_rst_early)
     );
 
     // BIST select takes the macros and holds the datapath in reset
     assign dp_rst = core_rst | bist_sel;
+
+    // The stream ports' flags clear one edge before the datapath takes either
+    // reset and leave it with the datapath.
+    assign port_rst = core_rst_early | bist_sel | bist_sel_next;
+
+    // No stream port completes a transfer at an edge at which the datapath
+    // behind it takes a reset, the core's or BIST's (interface, Pixel input
+    // and Coded output). Scan mode drives the reset from the pin and is not
+    // judged.
+    assert property (@(posedge clk) disable iff (scan_mode !== 1'b0)
+        !(dp_rst === 1'b1 && s_axis_pix_tvalid === 1'b1 && s_axis_pix_tready === 1'b1))
+        else $error("s_axis_pix took a beat at a clk edge at which the datapath takes a reset");
+    assert property (@(posedge clk) disable iff (scan_mode !== 1'b0)
+        !(dp_rst === 1'b1 && m_axis_enc_tvalid === 1'b1 && m_axis_enc_tready === 1'b1))
+        else $error("m_axis_enc gave a beat at a clk edge at which the datapath takes a reset");
 
     // memory BIST broadcast
     logic        bist_we;
@@ -126,6 +145,7 @@ module musanze_enc #(
     pix_in u_pix_in (
         .clk               (clk),
         .rst               (dp_rst),
+        .port_rst          (port_rst),
         .s_axis_pix_tdata  (s_axis_pix_tdata),
         .s_axis_pix_tvalid (s_axis_pix_tvalid),
         .s_axis_pix_tready (s_axis_pix_tready),
@@ -303,6 +323,7 @@ module musanze_enc #(
     ) u_pack (
         .clk               (clk),
         .rst               (dp_rst),
+        .port_rst          (port_rst),
         .chunk_valid       (chunk_valid),
         .chunk_eot         (chunk_eot),
         .chunk_sel         (chunk_sel),
@@ -348,19 +369,20 @@ module musanze_enc #(
     );
 
     mbist_ctrl u_mbist (
-        .clk          (clk),
-        .rst          (core_rst),
-        .bist_req_tck (bist_req_tck),
-        .bist_sel     (bist_sel),
-        .bist_we      (bist_we),
-        .bist_re      (bist_re),
-        .bist_val     (bist_val),
-        .bist_ckb     (bist_ckb),
-        .bist_clr     (bist_clr),
-        .bist_addr    (bist_addr),
-        .bist_fail    (bist_fail),
-        .bist_result  (bist_result),
-        .bist_done    (bist_done)
+        .clk           (clk),
+        .rst           (core_rst),
+        .bist_req_tck  (bist_req_tck),
+        .bist_sel      (bist_sel),
+        .bist_sel_next (bist_sel_next),
+        .bist_we       (bist_we),
+        .bist_re       (bist_re),
+        .bist_val      (bist_val),
+        .bist_ckb      (bist_ckb),
+        .bist_clr      (bist_clr),
+        .bist_addr     (bist_addr),
+        .bist_fail     (bist_fail),
+        .bist_result   (bist_result),
+        .bist_done     (bist_done)
     );
 
     jtag_tap u_tap (

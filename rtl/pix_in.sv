@@ -10,6 +10,8 @@
 module pix_in (
     input  logic        clk,
     input  logic        rst,
+    // clears tready one edge before the datapath takes a reset
+    input  logic        port_rst,
 
     input  logic [63:0] s_axis_pix_tdata,
     input  logic        s_axis_pix_tvalid,
@@ -114,7 +116,7 @@ module pix_in (
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst || port_rst) begin
             ready_q <= 1'b0;
         end else begin
             ready_q <= ready_next;
