@@ -478,3 +478,43 @@ bench_random_bist_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_
 	@grep -q "BIST fail bits" $(BIST_FAULT_DIR)/logs/1.log \
 	    || { echo "bench_random_bist_fault: the run failed without 'BIST fail bits', see $(BIST_FAULT_DIR)/logs/1.log"; exit 1; }
 	@echo "bench_random_bist_fault: fails as it should: $$(grep -m1 'BIST fail bits' $(BIST_FAULT_DIR)/logs/1.log)"
+
+# The top level asserts that no stream port completes a transfer at an edge
+# at which the datapath takes a reset. On a copy of the top level whose
+# port flags clear at that edge rather than one before, random core-reset
+# runs (core) and a random BIST run (bist) must each stop on that assertion:
+# core seed 5 on the pixel input, core seed 9 on the coded output, bist
+# seed 1 on the pixel input. The simulator's exit status is not judged
+# here, since a failed assertion sets it; each run must fail and its log
+# must hold the assertion's message for its port.
+PORT_FAULT_DIR := $(CHECKS_DIR)/faults/bench_port_reset
+PORT_FAULT := tests/faults/rtl_port_flags.py
+PORT_FAULT_INPUT := s_axis_pix took a beat at a clk edge at which the datapath takes a reset
+PORT_FAULT_OUTPUT := m_axis_enc gave a beat at a clk edge at which the datapath takes a reset
+
+# $(1) core or bist, $(2) the seed, $(3) the run's plusarg test, $(4) the
+# message
+define port_fault_run
+	dir=$(PORT_FAULT_DIR)/$(1)_$(2); rm -rf $$dir && mkdir -p $$dir/cases && \
+	python3 $(PORT_FAULT) $(1) rtl/musanze_enc.sv $$dir/musanze_enc.sv && \
+	python3 model/gen_random.py --out $$dir/cases $(RESET_CASE_OPTIONS) $(2) > $$dir/cases.txt \
+	    || { echo "bench_port_reset_fault: the $(1) case could not be made"; exit 1; }; \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(patsubst rtl/musanze_enc.sv,$$dir/musanze_enc.sv,$(RTL_FILES)) \
+	    $(BENCH_NETLIST_SUFFIX) > $$dir/bench.f; \
+	echo "+test=$(3) +seed=$(2) +case_dir=$(abspath $(PORT_FAULT_DIR))/$(1)_$(2)/cases/seed_$(2)" > $$dir/runs.txt; \
+	$(call simulate_batch,$$dir/bench.f,$(BENCH_TOP),$$dir/runs.txt,$$dir/logs,$$dir/batch.log); \
+	[ -f $$dir/logs/1.log ] || { echo "bench_port_reset_fault: no log of the $(1) run, see $$dir/batch.log"; exit 1; }; \
+	if [ "$$(cat $$dir/logs/1.status 2>/dev/null)" = "0" ] && [ "$$(tail -n 1 $$dir/logs/1.log)" = "BENCH PASS" ] \
+	    && ! grep -q "^ERROR" $$dir/logs/1.log; then \
+	    echo "bench_port_reset_fault: the $(1) run of seed $(2) passed with the port flags clearing late"; exit 1; fi; \
+	grep -q "$(4)" $$dir/logs/1.log \
+	    || { echo "bench_port_reset_fault: the $(1) run of seed $(2) failed without the assertion, see $$dir/logs/1.log"; exit 1; }; \
+	echo "bench_port_reset_fault: $(1), seed $(2): fails as it should: $$(grep -m1 '$(4)' $$dir/logs/1.log)"
+endef
+
+.PHONY: bench_port_reset_fault
+bench_port_reset_fault: SHELL := /bin/bash
+bench_port_reset_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL) $(PORT_FAULT)
+	@$(call port_fault_run,core,5,random_reset_core,$(PORT_FAULT_INPUT))
+	@$(call port_fault_run,core,9,random_reset_core,$(PORT_FAULT_OUTPUT))
+	@$(call port_fault_run,bist,1,random_bist,$(PORT_FAULT_INPUT))
