@@ -114,9 +114,10 @@ The block has three clocks, all asynchronous to each other: ``clk`` at 900
 MHz, ``hclk`` at 400 MHz and ``tck`` up to 50 MHz. Both ``clk`` and ``hclk``
 must run while their resets are asserted, because their flip-flops reset
 synchronously. ``rst_n`` must be held low for at least three ``clk`` cycles. The core
-takes the reset at the third ``clk`` edge after ``rst_n`` falls, and a
-pixel or chunk beat that completes at or before that edge is lost with the
-tile or chunk that the reset cuts.
+takes the reset at the fourth ``clk`` edge after ``rst_n`` falls, the stream
+ports' flags clear one edge before, and a pixel or chunk beat that completes
+at or before the third edge is lost with the tile or chunk that the reset
+cuts.
 ``ahb_hresetn`` must be released on a rising edge of ``hclk``. ``trst_n``
 works with ``tck`` stopped.
 

@@ -49,15 +49,18 @@ frame carries ``tuser``. ``tready`` is low while the core is in reset, while
 BIST runs, while CTRL.ENABLE is 0 at a tile's first beat, and while the slot
 for the next tile is still being coded.
 
-The core is in reset from the third rising edge of ``clk`` after
-``rst_n`` falls (the fourth where the fall comes too close to the first
-edge), because ``rst_n`` is sampled by two flip-flops before it reaches the
-core, and until two or three edges after it rises. ``tready`` and ``tvalid``
-are registered and take the reset at that same edge, so a transfer can
-still complete at the edges up to and including it. A beat taken there
+The core takes the reset at the fourth rising edge of ``clk`` after
+``rst_n`` falls (the fifth where the fall comes too close to the first
+edge), because ``rst_n`` is sampled by three flip-flops before it reaches the
+core, and leaves it three or four edges after ``rst_n`` rises. ``tready``
+and ``tvalid`` are registered and clear one edge earlier, at the third edge,
+so a transfer can still complete at the edges up to and including the third,
+while the logic behind the port is not yet in reset. A beat taken there
 belongs to a tile that the reset cuts and is lost with it, and a chunk beat
-taken there is part of a chunk whose rest never comes. From the next edge
-until the core leaves reset, neither port completes a transfer.
+taken there is part of a chunk whose rest never comes. From the fourth edge
+until the core leaves reset, neither port completes a transfer, and no port
+completes one at an edge at which the core takes the reset. The same holds
+for BIST: both flags clear one edge before BIST takes the datapath.
 
 After the core reset, beats are dropped (taken with ``tready`` high and
 discarded) until one carries ``tuser``, so coding always restarts at a frame
@@ -161,7 +164,8 @@ the coded output stop within one ``tck`` cycle and 20 ``clk`` cycles of
 Update-IR. A transfer that completes before then belongs to a tile or chunk
 that BIST cuts and is lost with it. After a core reset with MBIST_RUN still
 the instruction, BIST starts again a few cycles after the release, and the
-input can take up to three beats before it does. Those beats are dropped,
+input can take up to two beats before it does, while the datapath is out
+of reset. Those beats are dropped,
 and a frame start among them is lost with its tile.
 
 Where requests meet

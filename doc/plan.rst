@@ -399,15 +399,16 @@ reset is asserted.
 ===================== =======================================================
 reset                 what it does
 ===================== =======================================================
-``rst_n`` alone       sampled by ``reset_sync`` on both edges, so the core
-                      takes the reset at the third ``clk`` edge after the pin
-                      falls (the ports at that edge are given under Pixel
-                      input in the interface). Only in scan mode does the pin
-                      drive the core reset directly. Every ``clk`` flip-flop
-                      resets, the tile buffer is emptied, a BIST run is
-                      abandoned and its results cleared.
-                      ``s_axis_pix_tready`` and ``m_axis_enc_tvalid`` are low
-                      from the next edge until release. After release the
+``rst_n`` alone       sampled by three flip-flops in ``reset_sync``, on both
+                      edges, so the core takes the reset at the fourth
+                      ``clk`` edge after the pin falls. Only in scan mode
+                      does the pin drive the core reset directly. Every
+                      ``clk`` flip-flop resets, the tile buffer is emptied, a
+                      BIST run is abandoned and its results cleared.
+                      ``s_axis_pix_tready`` and ``m_axis_enc_tvalid`` take an
+                      early reset from the second and third flip-flops, so
+                      they clear at the third edge, one before the core,
+                      and stay low until release (interface, Pixel input). After release the
                       lanes initialize their contexts and ``pix_in`` drops
                       beats until one carries ``s_axis_pix_tuser``. AHB
                       registers keep their values, counter reads return 0
@@ -599,6 +600,20 @@ Changes after freeze:
   netlist with every x of the reference free. Synthesis grows from 68,082 to
   68,425 cells (16,932.4 to 16,952.6 um2); the outline at freeze is
   unchanged.
+* A third flip-flop in the core reset's synchronizer, and an early reset of
+  the stream ports' flags, taken from the synchronizer's second and third
+  flip-flops and from the value that the BIST select takes at the next
+  edge, so that ``tready`` and ``tvalid`` clear one edge before the
+  datapath takes the core's or BIST's reset and leave it with the datapath.
+  The reason is a failing test: the random reset runs (run record r19)
+  showed a transfer at the edge at which the core takes the reset, and an
+  assertion added to the top level, that no stream port completes a
+  transfer at an edge at which the datapath takes a reset, failed on the
+  RTL before the change in 4 of 16 random core-reset runs and in 11 of 24
+  random BIST runs (run record r21). The core now takes the reset one edge
+  later; nothing changes at the ports at the reset's fall. Synthesis gives
+  68,129 cells and 16,215 registers (16,932.0 um2); the outline at freeze
+  is unchanged.
 
 The outline at freeze is the one above. The die is the L inside a bounding
 box of 204.66 by 204.66 um (41,886 um2, the die area that sign-off reads), of

@@ -660,7 +660,7 @@ module musanze_enc_tb;
             end
 
             if (rst_n !== 1'b1) begin
-                // rst_n reaches the flip-flops through the two-stage synchronizer, so allow a few edges
+                // rst_n reaches the flip-flops through the core reset's synchronizer, so allow a few edges
                 out_beat = 0;
                 stalled_before = 1'b0;
                 if (s_axis_pix_tvalid === 1'b1 && s_axis_pix_tready === 1'b1) begin
