@@ -181,3 +181,20 @@ equiv_reference_fault: tests/faults/rtl_read_past_end.py $(RTL_FILES)
 	grep 'reference: a read past the end of an array' $(REF_FAULT_DIR)/make.log \
 	    || { tail -5 $(REF_FAULT_DIR)/make.log; echo "equiv_reference_fault: refused for another reason"; exit 1; }; \
 	echo "equiv_reference_fault: refused as it should"
+
+# The netlist writer drops buffers behind a lockup latch only where they
+# feed SI pins alone. A copy of the placed database with a buffer behind the
+# first latch that also drives a flip-flop's D pin must be refused.
+EQUIV_NETLIST_FAULT := tests/faults/equiv_lockup_buffer.tcl
+.PHONY: equiv_netlist_fault
+equiv_netlist_fault: $(EQUIV_DB) $(EQUIV_NETLIST_FAULT) flow/equiv_netlist.tcl
+	@mkdir -p $(EQUIV_DIR)/faults
+	@$(call layout_check,$(EQUIV_NETLIST_FAULT),$(EQUIV_DIR)/faults/lockup_buffer.make.log,FAULT_DB_IN=$(EQUIV_DB) \
+	    FAULT_DB_OUT=$(EQUIV_DIR)/faults/lockup_buffer.odb) \
+	    || { echo "equiv_netlist_fault: the fault could not be made, see $(EQUIV_DIR)/faults/lockup_buffer.make.log"; exit 1; }
+	@if $(call layout_check,flow/equiv_netlist.tcl,$(EQUIV_DIR)/faults/lockup_buffer.log,NETLIST_DB=$(EQUIV_DIR)/faults/lockup_buffer.odb \
+	    NETLIST_OUT=$(EQUIV_DIR)/faults/lockup_buffer.v); then \
+	    echo "equiv_netlist_fault: the netlist was written with a buffer behind a lockup latch driving a D pin"; exit 1; fi
+	@grep -q "not an SI pin" $(EQUIV_DIR)/faults/lockup_buffer.log \
+	    || { echo "equiv_netlist_fault: refused without 'not an SI pin', see $(EQUIV_DIR)/faults/lockup_buffer.log"; exit 1; }
+	@echo "equiv_netlist_fault: refused as it should: $$(grep -m1 'not an SI pin' $(EQUIV_DIR)/faults/lockup_buffer.log)"
