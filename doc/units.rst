@@ -5,8 +5,12 @@ This page fixes the signals between the units of ``musanze_enc``, so that each
 unit can be written and tested on its own. The top level
 ``rtl/musanze_enc.sv`` wires them. Every unit on ``clk`` takes ``rst``, a
 synchronous active-high reset (``dp_rst``, the core reset or BIST select,
-except ``mbist_ctrl`` which takes the core reset alone). Per-lane buses are
-packed arrays indexed by lane.
+except ``mbist_ctrl`` which takes the core reset alone). ``pix_in`` and
+``byte_pack`` also take ``port_rst``, which clears their stream-port flags
+one edge before ``dp_rst`` rises and falls with it: the OR of
+``reset_sync``'s early reset and of ``mbist_ctrl``'s ``bist_sel`` and
+``bist_sel_next`` (the value that ``bist_sel`` takes at the next edge).
+Per-lane buses are packed arrays indexed by lane.
 
 Pixel input to tile buffer
 --------------------------

@@ -130,6 +130,16 @@ something is linked from its row.
      - +13.2 (FF, sign-off)
      - none after three relief rounds (of six allowed)
      - 0 (router and sign-off)
+   * - :doc:`r21_reset_edge`
+     - a2f213a (empty build folder), 3e02d51 (with the record)
+     - GDS, SIGNOFF PASS (28 passed, lock compared), hand-off views
+     - 78,849
+     - 12,525
+     - +38.6 / +67.3 (sign-off, SS)
+     - 0
+     - +12.9 (FF, sign-off)
+     - none after one relief round (4 edges after repair)
+     - 0 (router and sign-off)
 
 Records of runs outside the layout flow:
 
@@ -166,3 +176,8 @@ Records of runs outside the layout flow:
   reset or the TAP reset, pass on the RTL, and the plan leaves open how soon
   the ports go quiet, the beats taken before BIST starts again after a core
   reset, done after a late TAP reset and the counters over BIST.
+* :doc:`r21_reset_edge` (also a layout run, in the table): the stream
+  ports' flags clear one edge before the datapath takes the core's or
+  BIST's reset, at a2f213a, after an assertion that no port completes a
+  transfer at such an edge failed in random core-reset and BIST runs; the
+  layout rebuilt and signed off again.
