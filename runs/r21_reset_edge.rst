@@ -190,6 +190,10 @@ cells' models and the macros' models: 400 of 400 random runs (seeds 1 to
 all passed. The top level's assertion is in the RTL only and is not part
 of these runs; on the netlist the bench's own port checks hold.
 
+CI (``bash .ci/run``) then passed from a clean clone of 19b3509 with an
+empty home folder: 10 steps, 0 failed, in 1,327 s on 7 cores, beside a
+sign-off run on the other eight.
+
 Not rerun for this layout: sign-off's static drop with the bump grid at
 other offsets (r17, on the earlier layout), and the matrix of gate faults
 on the routed netlist (r17).
