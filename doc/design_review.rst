@@ -4,8 +4,8 @@ Design review
 The review of the plan raised DR1 to DR11 before design work, each with a
 failing case, and the plan was fixed before the RTL was written. A second
 reading of the plan later added DR12 to DR14. The last column says where the
-covering test or run stands, as of the routed design of commit 24e2f65
-(run record r09).
+covering test or run stands, as of the routed design of commit 3e02d51
+(run record r21) unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,8 @@ covering test or run stands, as of the routed design of commit 24e2f65
      - Estimates revised to about 56,000. The cell count is taken at every
        synthesis and compared with 50,000 placed instances, and the
        specification corrects the planned size if it stays off.
-     - Cell count at each synthesis, in the runs table: 68,413 synthesized
-       (sign-off's count) and 79,732 placed with four lanes (run record r09),
+     - Cell count at each synthesis, in the runs table: 68,117 synthesized
+       (sign-off's count) and 78,849 placed with four lanes (run record r21),
        so the specification corrects the planned size.
    * - DR10
      - Sign-off adds the specified macro power to the power that the macro's
@@ -116,8 +116,8 @@ covering test or run stands, as of the routed design of commit 24e2f65
      - Sign-off gets run-time copies of the two macro views with internal and
        leakage power removed and timing unchanged.
      - The power report's macro power equals 8 x 2.5 + 4 x 1.5 = 26 mW.
-       Sign-off's power check gives 26.1 mW of 47.1 mW on the workload
-       (run record r09).
+       Sign-off's power check gives 26.1 mW of 46.7 mW on the workload
+       (run record r21).
    * - DR11
      - With every chain inside one arm, chains stay within 2% only if an
        arm's share of flip-flops is close to a multiple of 1/16 (a 59.7% west
@@ -152,11 +152,12 @@ covering test or run stands, as of the routed design of commit 24e2f65
        integration notes for the test floor.
      - ``flow/check_capture.tcl`` times the crossings as one capture with
        both clocks from the tester clock. On the routed layout at SS the
-       worst hold slack is +294.1 ps from ``hclk`` to ``clk`` and +312.8 ps
+       worst hold slack is +275.0 ps from ``hclk`` to ``clk`` and +264.2 ps
        back, since the flow already repairs hold on these paths in shift
        mode, where both clocks come from one tester clock. The rule stays
        for margin. At FF (``make report_capture_fast``) the slacks are
-       +118.1 and +181.1 ps (run record r09).
+       +101.3 and +146.8 ps (run record r21; r09 gave +294.1 and +312.8 ps at
+       SS, +118.1 and +181.1 ps at FF).
    * - DR14
      - Six lanes, which the plan allowed, cannot reach 0.95 bins per lane and
        cycle: steps 0 to 4 need about 1,600 bank-0 cycles where six lanes
