@@ -550,14 +550,14 @@ Power and IR drop
 The drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the
 workload's power, which is 2.4% or 16.8 mV at the workload's own power. The
 macros count 26 mW (8 x 2.5 + 4 x 1.5 mW). Sign-off's power analysis of the
-workload run at TT gives 47.1 mW in all (run records r09 and r16), so the
-logic takes about 21 mW, and the block draws 67 mA from 0.7 V, about 1.1
-W/mm2 over its 41,886 um2.
+workload run at TT gives 46.7 mW in all (run record r21; 47.1 mW in r09
+and r16), so the logic takes about 21 mW, and the block draws 67 mA from
+0.7 V, about 1.1 W/mm2 over its 41,886 um2.
 
 Only a pad that lies wholly over the L feeds the block. With the VDD grid on
 the block's origin, the pads centred on x or y = 0 or 200 um overhang the
 204.66 um outline, so 8 VDD pads and 14 VSS pads feed it. Each VDD pad then
-carries about 8.4 mA and each VSS pad 4.8 mA, so VDD is the harder rail. The
+carries about 8.3 mA and each VSS pad 4.8 mA, so VDD is the harder rail. The
 grid must bring every cell within 16.8 mV of its VDD pads at that current,
 an effective resistance of about 2 ohm from a pad to the farthest cell that
 it feeds, through the mesh, the M5 to M7 straps and the rails. For that the
@@ -566,8 +566,9 @@ M5 and M6 straps pair every 5.4 um, and the M7 straps pair every 21.6 um. The
 10.8 um pitch also keeps at least one M9 strap of each net under every pad,
 wherever the pad falls on the 50 um grid.
 
-Sign-off's static analysis of the routed block gives 14.6 mV (2.08%) on VDD
-and 8.1 mV (1.16%) on VSS (sign-off run of r16, per net in r17). The worst
+Sign-off's static analysis of the routed block gives 14.4 mV (2.05%) on VDD
+and 7.8 mV (1.11%) on VSS (sign-off run of r21; 2.08% and 1.16% in r16 and
+r17). The worst
 VDD node is lane 2's context macro at the east edge (198.3, 31.8 um), about
 50 um from the nearest VDD pad at (150, 50 um), because the pads at x = 200
 um overhang the outline. With the bump grid offset from the origin, the
