@@ -4,7 +4,7 @@ r21: the port flags clear before the datapath's reset
 The random reset runs (r19) showed that the pixel input and the coded
 output could still complete a transfer at the ``clk`` edge at which the
 core took its reset, because ``tready`` and ``tvalid`` came from
-flip-flops that took the same synchronized reset at that edge; by reading
+flip-flops that took the same synchronized reset at that edge. By reading
 the RTL, the same held at the edge at which a BIST request takes the
 datapath. The requirements ask that no port accept a transfer while the
 logic behind it is in reset, so the README listed that edge as open. This
@@ -17,11 +17,11 @@ The finding, run
 
 An assertion in the top level (``rtl/musanze_enc.sv``) states the rule:
 at no ``clk`` edge at which the datapath reset (the core reset or the BIST
-select) is high does ``s_axis_pix`` or ``m_axis_enc`` complete a transfer;
-scan mode is not judged. On the RTL of 274a21b with only the assertion
+select) is high does ``s_axis_pix`` or ``m_axis_enc`` complete a transfer.
+Scan mode is not judged. On the RTL of 274a21b with only the assertion
 added, it fired in 4 of 16 random core-reset runs (``random_reset_core``,
-seeds 5, 9, 10 and 15; seed 9 on the coded output, the others on the pixel
-input) and in 11 of 24 random BIST runs (``random_bist``, seeds 1, 2, 4, 6,
+seeds 5, 9, 10 and 15, seed 9 on the coded output and the others on the
+pixel input) and in 11 of 24 random BIST runs (``random_bist``, seeds 1, 2, 4, 6,
 8, 11, 17, 20, 22, 23 and 24, all on the pixel input, at the edge at which
 BIST takes the datapath or at its restart after a core reset).
 
@@ -31,11 +31,11 @@ The change
 * ``reset_sync`` samples ``rst_n`` with three flip-flops instead of two,
   and the core reset comes from the third. A second instantiated AO22
   writes an early reset from the second and third flip-flops, which rises
-  one edge before the core reset and falls with it; in scan mode both
+  one edge before the core reset and falls with it. In scan mode both
   resets come from the pin.
 * ``mbist_ctrl`` gives the value that the BIST select takes at the next
-  edge (the synchronized request and no core reset); two assertions hold
-  the select to it one edge later.
+  edge (the synchronized request and no core reset), and two assertions
+  hold the select to it one edge later.
 * ``pix_in``'s ready flip-flop and ``byte_pack``'s valid flip-flop take
   the early reset, the BIST select and its next value as well as the
   datapath reset. They therefore clear one edge before the datapath takes
@@ -49,8 +49,8 @@ kept, the input can take up to two beats (three before) between the
 release and BIST starting again, while the datapath is out of reset,
 because the request's synchronizer takes the core reset and sees the
 request again two edges after the release. The specification states this
-timing (interface, Pixel input and Test access port; plan, Clocks, resets
-and modes; integration notes), and the plan lists the change after freeze
+timing in the interface (Pixel input, Test access port), the plan (Clocks,
+resets and modes) and the integration notes, and the plan lists the change after freeze
 with its reason.
 
 ``make bench_port_reset_fault`` spoils copies of the top level so that the
@@ -61,14 +61,14 @@ input (17 s, in CI).
 A trial tightening of the bench, in which the ports had to stay quiet from
 the release of a core reset until BIST started again, failed on the RTL
 both before (8 of 40 BIST runs) and after the change (12 of 60), for the
-reason above; it was not kept, and the specification gives the two beats
+reason above. It was not kept, and the specification gives the two beats
 instead.
 
 RTL runs after the change
 -------------------------
 
 * Sign-off's design, bench, mutants and coverage checks passed (bench 17
-  of 17 items; workload 0.9506 bins per lane and cycle).
+  of 17 items, workload 0.9506 bins per lane and cycle).
 * 1,800 of 1,800 random reset runs (seeds 1 to 600, core, fabric and TAP),
   600 of 600 random BIST runs (seeds 1 to 600) and 600 of 600 random runs
   (seeds 1 to 300, full rate and stalls) passed, the new assertion in force
@@ -77,11 +77,11 @@ RTL runs after the change
   never later, and 238 saw none.
 
 Mutants: 26 of 30 caught and 20 of 20 in control logic, against 27 of 30
-before; the bar is 26 of 30 (85%). The new survivor drops ``hold_q`` from
+before, and the bar is 26 of 30 (85%). The new survivor drops ``hold_q`` from
 the early reset's ``sync_q & hold_q``. The flags also take the datapath
 reset, which is ``~hold_q`` in functional mode, so that term is covered
 twice and every flip-flop's reset term is the same function with or
-without it; the twelve runs and 120 random reset runs (seeds 1 to 40) pass
+without it. The twelve runs and 120 random reset runs (seeds 1 to 40) pass
 with the mutant. It is listed in ``tb/survivors.rst``. The other three
 survivors are those of r09.
 
@@ -91,13 +91,13 @@ Layout and sign-off
 ``make signoff`` at a2f213a into an empty build folder, 8 threads and 4
 sign-off jobs, rebuilt every stage and took 60 minutes. Global routing
 ended with 4 edges over capacity after repair and none after one relief
-round; the router left 0 markers. Sign-off passed every check but
+round, and the router left 0 markers. Sign-off passed every check but
 ``record``, which compares the figures with ``runs/signoff.csv``: the wire
 length (607,016 against 649,379 um) and the excepted endpoints (9,218
 against 9,214) lay outside their tolerances. The project's own checks on
 the final database passed. ``make signoff SIGNOFF_ARGS=--record`` on the
 main build at 3e02d51 (the same RTL and flow) rebuilt the stages again and
-rewrote the record; its verdict and figures are below.
+rewrote the record. Its verdict and figures are below.
 
 Sign-off's verdict (excerpt)::
 
@@ -177,9 +177,9 @@ netlist all three jobs then proved the netlist equal to the RTL (19, 20
 and 54 s) and every fault job failed as it should.
 
 On the routed netlist of r21 the three jobs proved it equal to the RTL
-(20, 18 and 46 s); the replace job found the tile-buffer gate inverted
+(20, 18 and 46 s). The replace job found the tile-buffer gate inverted
 (105 s) and the cut job the clock-gate enable inverted and the flip-flops
-clocked past their gate or by another (53 to 60 s); the strict job found
+clocked past their gate or by another (53 to 60 s). The strict job found
 the tile-buffer gate (17 s), and the cut job the tile-buffer gate (133 s)
 and the row cache's read gate (29 s). The listed misses were not rerun.
 
@@ -188,7 +188,7 @@ cells' models and the macros' models: 400 of 400 random runs (seeds 1 to
 200, full rate and stalls, 720 s on 7 threads), 450 of 450 reset runs
 (seeds 1 to 150, 861 s) and 120 of 120 BIST runs (seeds 1 to 120, 253 s),
 all passed. The top level's assertion is in the RTL only and is not part
-of these runs; on the netlist the bench's own port checks hold.
+of these runs, so on the netlist only the bench's own port checks hold.
 
 CI (``bash .ci/run``) then passed from a clean clone of 19b3509 with an
 empty home folder: 10 steps, 0 failed, in 1,327 s on 7 cores, beside a
