@@ -374,12 +374,14 @@ bench_random_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIG
 # reset at a point drawn from the seed, on cases of RESET_TILES tiles with
 # at least RESET_FRAMES frames, so that a frame start usually follows the
 # core reset. The model also writes the output expected after a core reset
-# for each tuser beat whose own tile is discarded. Each run is judged as in
-# bench_random.
+# for each tuser beat whose own tile is discarded. Two runs pair events: the
+# core and the fabric reset overlapping in either order (random_reset_pair),
+# and MBIST_RUN loaded while the core is in reset (random_bist_in_reset).
+# Each run is judged as in bench_random.
 RESET_SEEDS ?= $(shell seq 1 30)
 RESET_TILES ?= 8
 RESET_FRAMES ?= 3
-RESET_RUNS ?= random_reset_core random_reset_ahb random_reset_tap
+RESET_RUNS ?= random_reset_core random_reset_ahb random_reset_tap random_reset_pair random_bist_in_reset
 RESET_DIR := $(CHECKS_DIR)/bench_random_reset
 RESET_CASE_OPTIONS = --tiles $(RESET_TILES) --frames $(RESET_FRAMES) --malformed --restarts
 
@@ -421,6 +423,45 @@ bench_random_reset_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FI
 	@grep -q "chunk [0-9]* differs" $(RESET_FAULT_DIR)/logs/1.log \
 	    || { echo "bench_random_reset_fault: the run failed without a chunk that differs, see $(RESET_FAULT_DIR)/logs/1.log"; exit 1; }
 	@echo "bench_random_reset_fault: fails as it should: $$(grep -m1 'differs' $(RESET_FAULT_DIR)/logs/1.log)"
+
+# The paired runs on spoiled copies of the RTL, each on one seed, must fail
+# with the message given. The status copy sets the core's state seen on
+# hclk to out of reset at the fabric reset, which only a fabric reset during
+# a core reset shows. Pair seed 2 reads a counter there, with the core in
+# reset, in the first cycle after the fabric reset. The start copy runs BIST in the
+# core reset, which seed 1 sees in STATUS read there, and the late copy
+# starts BIST two edges after its due time, so that seed 7 takes more than
+# two beats before it. On the clean RTL, seed 1 with macro 1 stuck and fail
+# bit 6 expected must fail on the fail bits.
+PAIR_FAULT_DIR := $(CHECKS_DIR)/faults/bench_random_pair
+PAIR_FAULT_SCRIPTS := tests/faults/rtl_status_sync_reset.py tests/faults/rtl_bist_in_reset.py
+
+# $(1) the name, $(2) the command that spoils, $(3) the RTL file it spoils,
+# $(4) the seed, $(5) the run, $(6) further plusargs, $(7) the message
+define pair_fault_run
+	dir=$(PAIR_FAULT_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir/cases && \
+	$(2) $(3) $$dir/$(notdir $(3)) && \
+	python3 model/gen_random.py --out $$dir/cases $(RESET_CASE_OPTIONS) $(4) > $$dir/cases.txt \
+	    || { echo "bench_random_pair_fault: the $(1) case could not be made"; exit 1; }; \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(patsubst $(3),$$dir/$(notdir $(3)),$(RTL_FILES)) \
+	    $(BENCH_NETLIST_SUFFIX) > $$dir/bench.f; \
+	echo "+test=$(5) +seed=$(4) +case_dir=$(abspath $(PAIR_FAULT_DIR))/$(1)/cases/seed_$(4)$(6)" > $$dir/runs.txt; \
+	$(call simulate_batch,$$dir/bench.f,$(BENCH_TOP),$$dir/runs.txt,$$dir/logs,$$dir/batch.log); \
+	[ -f $$dir/logs/1.log ] || { echo "bench_random_pair_fault: no log of the $(1) run, see $$dir/batch.log"; exit 1; }; \
+	if [ "$$(cat $$dir/logs/1.status 2>/dev/null)" = "0" ] && [ "$$(tail -n 1 $$dir/logs/1.log)" = "BENCH PASS" ] \
+	    && ! grep -q "^ERROR" $$dir/logs/1.log; then \
+	    echo "bench_random_pair_fault: the $(1) run of seed $(4) passed"; exit 1; fi; \
+	grep -q "^ERROR.*$(7)" $$dir/logs/1.log \
+	    || { echo "bench_random_pair_fault: the $(1) run of seed $(4) failed without '$(7)', see $$dir/logs/1.log"; exit 1; }; \
+	echo "bench_random_pair_fault: $(1), seed $(4): fails as it should: $$(grep -m1 "^ERROR.*$(7)" $$dir/logs/1.log)"
+endef
+
+.PHONY: bench_random_pair_fault
+bench_random_pair_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL) $(PAIR_FAULT_SCRIPTS)
+	@$(call pair_fault_run,status,python3 tests/faults/rtl_status_sync_reset.py,rtl/ahb_cfg.sv,2,random_reset_pair,,after the fabric reset$(comma) the core in reset)
+	@$(call pair_fault_run,start,python3 tests/faults/rtl_bist_in_reset.py start,rtl/mbist_ctrl.sv,1,random_bist_in_reset,,STATUS with MBIST_RUN loaded in the core reset)
+	@$(call pair_fault_run,late,python3 tests/faults/rtl_bist_in_reset.py late,rtl/mbist_ctrl.sv,7,random_bist_in_reset,,beats out between the core reset)
+	@$(call pair_fault_run,macro,cp,rtl/mbist_ctrl.sv,1,random_bist_in_reset, +sram_fault=u_mem_s0b1 +expect_fail=6,BIST fail bits)
 
 # Random runs with BIST requested through the TAP in mid-traffic, on the
 # cases of the reset runs: MBIST_RUN loaded at a point drawn from the seed,

@@ -2669,6 +2669,539 @@ module musanze_enc_tb;
         check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
     endtask
 
+    // Two resets at once, the core's and the fabric's, overlapping at points drawn from +seed and
+    // each judged as for that reset alone
+
+    // the core as a register read sees it: in reset, out of reset, or between the two
+    localparam int CORE_DOWN = 0;
+    localparam int CORE_UP = 1;
+    localparam int CORE_CHANGING = 2;
+
+    function automatic string core_state_name(input int state);
+        case (state)
+            CORE_DOWN: return "in reset";
+            CORE_UP: return "out of reset";
+            default: return "changing";
+        endcase
+    endfunction
+
+    // Counter bounds since a core reset whose coding restarted at beat restart_beat, or at no
+    // beat with -1. The tile positions count from first_tile.
+    function automatic longint counter_low_since(input logic [11:0] addr, input int restart_beat, input int first_tile);
+        int malformed;
+        int coded;
+        if (restart_beat < 0) begin
+            return 0;
+        end
+        case (addr)
+            ADDR_TILE_COUNT: return longint'(tiles_out);
+            ADDR_BIN_COUNT: return bins_of_tiles(first_tile, first_tile + tiles_out - 1);
+            default: begin
+                judge_span(restart_beat, beats_taken, malformed, coded);
+                return longint'(malformed);
+            end
+        endcase
+    endfunction
+
+    function automatic longint counter_high_since(input logic [11:0] addr, input int restart_beat, input int first_tile);
+        int malformed;
+        int coded;
+        if (restart_beat < 0) begin
+            return 0;
+        end
+        judge_span(restart_beat, beats_taken, malformed, coded);
+        case (addr)
+            ADDR_TILE_COUNT: return longint'(tiles_out);
+            ADDR_BIN_COUNT: return bins_of_tiles(first_tile, first_tile + coded - 1);
+            default: return longint'(malformed);
+        endcase
+    endfunction
+
+    task automatic run_random_reset_pair();
+        bit stop_input;
+        bit core_first;
+        bit core_rises_first;
+        bit read_in_flight;
+        bit core_low;
+        bit core_released;
+        bit fabric_low;
+        bit fabric_released;
+        bit grace_passed;
+        int frame_limit;
+        int core_hold;
+        int fabric_hold;
+        int fabric_cycles;
+        int lead;
+        int flight_wait;
+        int first_kind;
+        int release_after;
+        int assert_cycle;
+        int fabric_cycle;
+        int beats_before;
+        int chunks_before;
+        int chunks_reset;
+        int restart_beat;
+        int first_tile;
+        int malformed;
+        int core_state;
+        real assert_offset;
+        real release_offset;
+        logic [11:0] addr;
+        logic [11:0] flight_addr;
+        longint before_low;
+        longint before_high;
+        longint low;
+        longint high;
+        string first;
+        string restart;
+        string traffic;
+
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+        @(posedge clk);
+
+        // ENABLE written to 0 in some runs, so that the fabric reset must bring it back
+        stop_input = draw(3) == 0;
+        frame_limit = last_frame_beat();
+        if (frame_limit < 1 || draw(8) == 0) begin
+            frame_limit = n_beats;
+        end
+        wait_for_point(1 + draw(frame_limit), 0);
+        if (stop_input) begin
+            ahb_write(ADDR_CTRL, 32'h0, SIZE_WORD);
+            check_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing 0");
+        end
+        wait_for_point(0, draw_delay());
+        maybe_wait_output();
+        maybe_hold_output();
+
+        // Every draw comes before the two resets run side by side, so that their order of
+        // execution cannot change what a seed draws. The holds are minima: a reset that is to
+        // rise first waits for the other to fall, and the other waits for it to rise.
+        core_first = draw(2) == 0;
+        core_rises_first = draw(2) == 0;
+        case (draw(4))
+            0, 1: core_hold = 3 + draw(6);
+            2: core_hold = 3 + draw(200);
+            default: core_hold = 200 + draw(3000);
+        endcase
+        fabric_hold = draw(2) == 0 ? 1 + draw(4) : 1 + draw(40);
+        lead = core_first ? draw(core_hold) : draw(2 * fabric_hold);
+        assert_offset = draw_offset_ns();
+        release_offset = draw_offset_ns();
+        read_in_flight = draw(2) == 0;
+        flight_addr = draw_counter();
+        flight_wait = draw(10);
+        addr = draw_counter();
+        first_kind = draw(4);
+        release_after = 1 + draw(600);
+
+        stage = "reset pair";
+        core_low = 1'b0;
+        core_released = 1'b0;
+        fabric_low = 1'b0;
+        fabric_released = 1'b0;
+        grace_passed = 1'b0;
+        first_tile = 0;
+        malformed = 0;
+        restart_beat = -1;
+        restart = "";
+        before_low = counter_low(addr);
+        before_high = 0;
+        repeat (4) @(posedge clk);
+        ahb_busy = 1'b1;
+        fork
+            // core reset, anywhere in a clk cycle
+            begin
+                if (!core_first) begin
+                    wait (fabric_low);
+                    repeat (lead) begin
+                        @(posedge clk);
+                    end
+                end
+                @(posedge clk);
+                #(assert_offset);
+                if (core_first) begin
+                    traffic = traffic_now();
+                    beats_before = beats_taken;
+                    chunks_before = chunks_seen;
+                end
+                rst_n = 1'b0;
+                core_low = 1'b1;
+                assert_cycle = cycle;
+                if (core_first && output_hold) begin
+                    fork
+                        begin
+                            repeat (release_after) begin
+                                @(posedge clk);
+                            end
+                            output_hold = 1'b0;
+                        end
+                    join_none
+                end
+                repeat (RESET_GRACE) begin
+                    @(posedge clk);
+                end
+                chunks_reset = chunks_seen;
+                before_high = counter_high(addr, tiles_out + reset_out_tlast, beats_taken);
+                grace_passed = 1'b1;
+                while (cycle - assert_cycle < core_hold || !fabric_low || (!core_rises_first && !fabric_released)) begin
+                    @(posedge clk);
+                    note_progress();
+                end
+                if (chunks_seen != chunks_reset) begin
+                    report_error("chunks came out during the core reset");
+                end
+
+                // A three-cycle reset is released no earlier in its cycle than it was asserted.
+                if (cycle - assert_cycle == 3 && release_offset < assert_offset) begin
+                    release_offset = assert_offset;
+                end
+                #(release_offset);
+                rst_n = 1'b1;
+                core_released = 1'b1;
+                core_hold = cycle - assert_cycle;
+                release_cycle = cycle + 1;
+
+                // Coding restarts at the first tuser beat that the input presents after the release.
+                bist_end_index = send_index;
+                restart_beat = next_frame_beat(send_index);
+                expect_after_bist(first_tile, malformed, restart);
+                @(posedge clk);
+                if (s_axis_pix_tready === 1'b1) begin
+                    report_error("s_axis_pix_tready high at the first clk edge after the core reset, before its synchronizer");
+                end
+            end
+
+            // fabric reset on an hclk edge, random transfers during it
+            begin
+                if (core_first) begin
+                    wait (core_low);
+                    repeat (lead) begin
+                        @(posedge clk);
+                    end
+                end
+                next_hclk_cycle();
+                if (read_in_flight) begin
+                    ahb_hsel = 1'b1;
+                    ahb_htrans = 2'b10;
+                    ahb_haddr = flight_addr;
+                    ahb_hwrite = 1'b0;
+                    ahb_hsize = SIZE_WORD;
+                    next_hclk_cycle();
+                    ahb_hsel = 1'b0;
+                    ahb_htrans = 2'b00;
+                    repeat (flight_wait) begin
+                        next_hclk_cycle();
+                    end
+                end else begin
+                    ahb_hsel = 1'b0;
+                    ahb_htrans = 2'b00;
+                end
+                if (!core_first) begin
+                    traffic = traffic_now();
+                    beats_before = beats_taken;
+                    chunks_before = chunks_seen;
+                end
+                ahb_hresetn = 1'b0;
+                fabric_low = 1'b1;
+                fabric_cycle = cycle;
+                if (!core_first && output_hold) begin
+                    fork
+                        begin
+                            repeat (release_after) begin
+                                @(posedge clk);
+                            end
+                            output_hold = 1'b0;
+                        end
+                    join_none
+                end
+                fabric_cycles = 0;
+                while (fabric_cycles < fabric_hold || !core_low || (core_rises_first && !core_released)) begin
+                    logic [31:0] bus;
+                    bus = next_random(RESET_STREAM);
+                    ahb_hsel = bus[0] | bus[1];
+                    ahb_htrans = {bus[2] | bus[3], 1'b0};
+                    ahb_haddr = bus[4] ? ADDR_CTRL : bus[15:4];
+                    ahb_hwrite = bus[5];
+                    ahb_hsize = SIZE_WORD;
+                    ahb_hwdata = 32'h0;
+                    next_hclk_cycle();
+                    fabric_cycles++;
+                    note_progress();
+                end
+                ahb_hresetn = 1'b1;
+                fabric_released = 1'b1;
+
+                // Judge a read in the first cycle by the core's state. STATUS bit 0 and a counter's
+                // 0 at once follow rst_n only through the synchronizers on both sides.
+                if (rst_n === 1'b0 && cycle - assert_cycle >= RESET_GRACE + 10) begin
+                    core_state = CORE_DOWN;
+                end else if (core_released && cycle - release_cycle >= 40) begin
+                    core_state = CORE_UP;
+                end else begin
+                    core_state = CORE_CHANGING;
+                end
+                case (first_kind)
+                    0: begin
+                        first = "read of CTRL";
+                        queue_transfer(0, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+                        ahb_run(1, 1'b1);
+                        if (xfer_rdata[0] !== CTRL_RESET || first_address_waits != 0 || xfer_waits[0] != 0) begin
+                            report_error($sformatf("read of CTRL in the first cycle after the fabric reset, the core %s, gives %h after %0d and %0d wait states, expected %h at once",
+                                core_state_name(core_state), xfer_rdata[0], first_address_waits, xfer_waits[0], CTRL_RESET));
+                        end
+                    end
+                    1: begin
+                        first = "write of CTRL";
+                        queue_transfer(0, ADDR_CTRL, 1'b1, SIZE_WORD, 32'h0);
+                        queue_transfer(1, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+                        queue_transfer(2, ADDR_CTRL, 1'b1, SIZE_WORD, 32'h1);
+                        queue_transfer(3, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+                        ahb_run(4, 1'b1);
+                        if (first_address_waits != 0 || xfer_rdata[1] !== 32'h0 || xfer_rdata[3] !== 32'h1) begin
+                            report_error($sformatf("CTRL reads %h and %h after writes of 0 and 1 from the first cycle after the fabric reset, the core %s, %0d wait states first",
+                                xfer_rdata[1], xfer_rdata[3], core_state_name(core_state), first_address_waits));
+                        end
+                    end
+                    2: begin
+                        first = "read of STATUS";
+                        queue_transfer(0, ADDR_STATUS, 1'b0, SIZE_WORD, '0);
+                        ahb_run(1, 1'b1);
+                        if ($isunknown(xfer_rdata[0][1:0]) || xfer_rdata[0][1] !== 1'b0 || first_address_waits != 0 || xfer_waits[0] != 0
+                            || (core_state == CORE_DOWN && xfer_rdata[0][0] !== 1'b0) || (core_state == CORE_UP && xfer_rdata[0][0] !== 1'b1)) begin
+                            report_error($sformatf("STATUS read in the first cycle after the fabric reset, the core %s, gives %h after %0d and %0d wait states",
+                                core_state_name(core_state), xfer_rdata[0], first_address_waits, xfer_waits[0]));
+                        end
+                    end
+                    default: begin
+                        first = $sformatf("read of %s", counter_name(addr));
+                        low = counter_low_since(addr, restart_beat, first_tile);
+                        queue_transfer(0, addr, 1'b0, SIZE_WORD, '0);
+                        ahb_run(1, 1'b1);
+                        wait (grace_passed);
+                        high = counter_high_since(addr, restart_beat, first_tile);
+                        case (core_state)
+                            CORE_DOWN: begin
+                                if (xfer_rdata[0] !== 32'd0 || first_address_waits != 0 || xfer_waits[0] != 0) begin
+                                    report_error($sformatf("%s read in the first cycle after the fabric reset, the core in reset, gives %h after %0d and %0d wait states, expected 0 at once",
+                                        counter_name(addr), xfer_rdata[0], first_address_waits, xfer_waits[0]));
+                                end
+                            end
+                            CORE_UP: begin
+                                if (first_address_waits != 0 || $isunknown(xfer_rdata[0]) || longint'(xfer_rdata[0]) < low || longint'(xfer_rdata[0]) > high) begin
+                                    report_error($sformatf("%s read in the first cycle after the fabric reset, the core out of reset, gives %0d after %0d wait states first, expected %0d to %0d since the core reset",
+                                        counter_name(addr), xfer_rdata[0], first_address_waits, low, high));
+                                end
+                            end
+                            default: begin
+                                if (first_address_waits != 0 || $isunknown(xfer_rdata[0]) || !(xfer_rdata[0] == 32'd0
+                                    || (longint'(xfer_rdata[0]) >= low && longint'(xfer_rdata[0]) <= high)
+                                    || (longint'(xfer_rdata[0]) >= before_low && longint'(xfer_rdata[0]) <= before_high))) begin
+                                    report_error($sformatf("%s read in the first cycle after the fabric reset, the core changing, gives %0d after %0d wait states first, expected 0, %0d to %0d since the core reset or %0d to %0d before it",
+                                        counter_name(addr), xfer_rdata[0], first_address_waits, low, high, before_low, before_high));
+                                end
+                            end
+                        endcase
+                    end
+                endcase
+                check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after the fabric reset");
+            end
+        join
+
+        $display("reset pair: %s fell first and %s rose first; core reset at cycle %0d for %0d cycles, fabric reset at cycle %0d for %0d hclk cycles, after %0d beats and %0d chunks (%s), %s; %s first after the fabric reset with the core %s%s; %s",
+            core_first ? "rst_n" : "ahb_hresetn", core_rises_first ? "rst_n" : "ahb_hresetn", assert_cycle, core_hold, fabric_cycle, fabric_cycles,
+            beats_before, chunks_before, traffic, read_in_flight ? "a counter read in flight" : "no read in flight", first, core_state_name(core_state),
+            stop_input ? ", ENABLE written to 0 before it" : "", restart);
+
+        wait_output_done();
+        closing_counts(first_tile, malformed);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+        check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL");
+        if (reset_in_beats + reset_out_beats == 0) begin
+            $display("transfers while rst_n was low: none");
+        end else begin
+            $display("transfers while rst_n was low: %0d beats in, %0d beats out, the last at edge %0d", reset_in_beats, reset_out_beats, reset_last_transfer_edge);
+        end
+    endtask
+
+    // BIST requested while the core is in reset: MBIST_RUN loaded with rst_n low, the run to start
+    // after the release and finish there
+
+    task automatic run_random_bist_in_reset();
+        logic [11:0] expected_fails;
+        logic [12:0] status;
+        logic [3:0] code;
+        logic [31:0] value;
+        string fault;
+        string traffic;
+        string restart;
+        string readings;
+        string reading;
+        int expect_fail;
+        int frame_limit;
+        int lead;
+        int hold;
+        int assert_cycle;
+        int request_cycle;
+        int beats_before;
+        int chunks_before;
+        int chunks_reset;
+        int done_cycle;
+        int first_tile;
+        int malformed;
+        int early_in;
+        int early_out;
+        bit status_in_reset;
+        bit poll_in_reset;
+        real release_offset;
+
+        expected_fails = '0;
+        if ($value$plusargs("expect_fail=%d", expect_fail)) begin
+            if (expect_fail < 0 || expect_fail > 11) begin
+                stop_on_error($sformatf("+expect_fail=%0d names no fail bit", expect_fail));
+            end
+            expected_fails[expect_fail] = 1'b1;
+        end
+        fault = "";
+        void'($value$plusargs("sram_fault=%s", fault));
+        chunks_unchecked = fault.len() > 0;
+        bist_tracking = 1'b1;
+
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+        @(posedge clk);
+
+        stage = "test access before the core reset";
+        tap_reset_by_tms();
+        check_idcode("after reset");
+        if (draw(3) == 0) begin
+            tap_load_ir(IR_MBIST_STATUS);
+            read_bist_status(status);
+            if (status !== 13'd0) begin
+                report_error($sformatf("MBIST_STATUS reads %b with no BIST run since the core reset", status));
+            end
+        end
+
+        // the core reset, in most runs before the last frame start
+        frame_limit = last_frame_beat();
+        if (frame_limit < 1 || draw(8) == 0) begin
+            frame_limit = n_beats;
+        end
+        wait_for_point(1 + draw(frame_limit), draw_delay());
+        maybe_wait_output();
+        maybe_hold_output();
+        lead = draw(4) == 0 ? draw(400) : draw(8);
+        case (draw(3))
+            0: hold = draw(8);
+            1: hold = draw(200);
+            default: hold = 200 + draw(3000);
+        endcase
+        status_in_reset = draw(2) == 0;
+        poll_in_reset = draw(3) == 0;
+        release_offset = draw_offset_ns();
+
+        stage = "core reset";
+        @(posedge clk);
+        #(draw_offset_ns());
+        traffic = traffic_now();
+        beats_before = beats_taken;
+        chunks_before = chunks_seen;
+        rst_n = 1'b0;
+        assert_cycle = cycle;
+        release_output_later();
+        repeat (RESET_GRACE) begin
+            @(posedge clk);
+        end
+        chunks_reset = chunks_seen;
+        repeat (lead) begin
+            @(posedge clk);
+        end
+
+        // The request rises at the tck edge that leaves Update-IR, before the scan returns.
+        stage = "BIST request in the core reset";
+        tap_load_ir(IR_MBIST_RUN);
+        request_cycle = cycle;
+        if (poll_in_reset) begin
+            tap_scan_dr(1, 32'h0, value);
+            if (value[0] !== 1'b0) begin
+                report_error($sformatf("MBIST_RUN reads done %b in the core reset", value[0]));
+            end
+        end
+        if (status_in_reset) begin
+            check_register(ADDR_STATUS, 32'h0, 32'h3, "STATUS with MBIST_RUN loaded in the core reset");
+        end
+        while (cycle - request_cycle < hold) begin
+            @(posedge clk);
+        end
+        if (chunks_seen != chunks_reset) begin
+            report_error("chunks came out during the core reset");
+        end
+        @(posedge clk);
+        #(release_offset);
+        rst_n = 1'b1;
+        hold = cycle - assert_cycle;
+        release_cycle = cycle + 1;
+
+        // BIST from the release, polled to done
+        open_bist_window();
+        stage = "BIST after the core reset";
+        done_cycle = -1;
+        fork
+            check_status_running(bist_start_cycle);
+        join_none
+        poll_bist_done(bist_start_cycle, done_cycle);
+        if (done_cycle >= 0 && done_cycle - bist_start_cycle < MARCH_CYCLES) begin
+            report_error($sformatf("BIST after the core reset done after %0d clk cycles, a full March C- takes at least %0d",
+                done_cycle - bist_start_cycle, MARCH_CYCLES));
+        end
+        wait_bist_cut(cycle + draw(1000), 1'b0, done_cycle);
+        early_in = bist_in_beats;
+        early_out = bist_out_beats;
+        if (early_in > 2 || early_out != 0) begin
+            report_error($sformatf("%0d beats in and %0d beats out between the core reset's release and BIST, expected at most two in and none out",
+                early_in, early_out));
+        end
+        code = draw_instruction();
+        tap_load_ir(code);
+        expect_after_bist(first_tile, malformed, restart);
+        read_after_bist(code, status);
+        judge_bist_status(status, expected_fails, BIST_DONE, "after BIST from the core reset");
+
+        stage = "after BIST";
+        $display("core reset at cycle %0d for %0d cycles after %0d beats and %0d chunks (%s), MBIST_RUN loaded %0d clk cycles into it and %0d before its release%s%s; %0d beats in before BIST; instruction %b after it; %s",
+            assert_cycle, hold, beats_before, chunks_before, traffic, request_cycle - assert_cycle, release_cycle - 1 - request_cycle,
+            poll_in_reset ? ", polled in it" : "", status_in_reset ? ", STATUS read in it" : "", early_in, code, restart);
+        if (fault.len() > 0) begin
+            $display("macro fault %s, fail bits expected %b, chunks not compared", fault, expected_fails);
+        end
+        repeat (40) @(posedge hclk);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS after BIST");
+
+        // The core reset cleared the counters, so each holds its count since BIST alone.
+        wait_output_done();
+        if (tiles_out != n_tiles - first_tile) begin
+            report_error($sformatf("%0d tiles seen on the output after BIST, expected %0d", tiles_out, n_tiles - first_tile));
+        end
+        stage = "reading the counters";
+        check_counter_after_bist(ADDR_TILE_COUNT, longint'(n_tiles - first_tile), 0, 0, reading);
+        readings = {"TILE_COUNT ", reading};
+        if (!chunks_unchecked) begin
+            check_counter_after_bist(ADDR_BIN_COUNT, bins_of_tiles(first_tile, n_tiles - 1), 0, 0, reading);
+            readings = {readings, ", BIN_COUNT ", reading};
+        end
+        check_counter_after_bist(ADDR_ERROR_COUNT, longint'(malformed), 0, 0, reading);
+        readings = {readings, ", ERROR_COUNT ", reading};
+        $display("counters after BIST: %s", readings);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+    endtask
+
     // bench state at time 0
     function automatic void clear_bench_state();
         rst_n = 1'b0;
@@ -2773,7 +3306,8 @@ module musanze_enc_tb;
             "edges": load_case("edges");
             "malformed": load_case("malformed");
             "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist": load_case("short");
-            "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap", "random_bist": load_case("random");
+            "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap", "random_bist", "random_reset_pair",
+                "random_bist_in_reset": load_case("random");
             "bist_fault": case_name = "none";
             default: stop_on_error($sformatf("unknown test '%s'", test_name));
         endcase
@@ -2785,10 +3319,17 @@ module musanze_enc_tb;
         end
 
         // The reset runs take gaps and stalls in half of the seeds.
-        if (test_name == "random_reset_core" || test_name == "random_reset_ahb" || test_name == "random_reset_tap" || test_name == "random_bist") begin
+        if (test_name == "random_reset_core" || test_name == "random_reset_ahb" || test_name == "random_reset_tap" || test_name == "random_bist"
+            || test_name == "random_reset_pair" || test_name == "random_bist_in_reset") begin
             random_state[RESET_STREAM] = 32'h2545_F491 ^ (seed << 12);
             if (test_name == "random_bist") begin
                 random_state[RESET_STREAM] = random_state[RESET_STREAM] ^ 32'h5BD1_E995;
+            end
+            if (test_name == "random_reset_pair") begin
+                random_state[RESET_STREAM] = random_state[RESET_STREAM] ^ 32'hC2B2_AE35;
+            end
+            if (test_name == "random_bist_in_reset") begin
+                random_state[RESET_STREAM] = random_state[RESET_STREAM] ^ 32'h27D4_EB2F;
             end
             repeat (8) begin
                 void'(next_random(RESET_STREAM));
@@ -2822,6 +3363,8 @@ module musanze_enc_tb;
             "random_reset_ahb": run_random_reset_ahb();
             "random_reset_tap": run_random_reset_tap();
             "random_bist": run_random_bist();
+            "random_reset_pair": run_random_reset_pair();
+            "random_bist_in_reset": run_random_bist_in_reset();
             "ahb_regs": run_ahb_regs();
             "bist": run_bist(1'b0);
             "bist_fault": run_bist(1'b1);
