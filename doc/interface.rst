@@ -166,7 +166,8 @@ that BIST cuts and is lost with it. After a core reset with MBIST_RUN still
 the instruction, BIST starts again a few cycles after the release, and the
 input can take up to two beats before it does, while the datapath is out
 of reset. Those beats are dropped,
-and a frame start among them is lost with its tile.
+and a frame start among them is lost with its tile. MBIST_RUN loaded while
+the core is in reset starts its run in the same way, after the release.
 
 Where requests meet
 -------------------
