@@ -181,3 +181,8 @@ Records of runs outside the layout flow:
   BIST's reset, at a2f213a, after an assertion that no port completes a
   transfer at such an edge failed in random core-reset and BIST runs; the
   layout rebuilt and signed off again.
+* :doc:`r22_random_pairs`: paired events in the random bench, at 616a3e0;
+  600 runs of seeds 1 to 300 pass on the RTL, each with the core and the
+  fabric reset overlapping or with MBIST_RUN loaded while the core is in
+  reset, and the interface now says that such a run starts after the
+  release.
