@@ -194,6 +194,25 @@ CI (``bash .ci/run``) then passed from a clean clone of 19b3509 with an
 empty home folder: 10 steps, 0 failed, in 1,327 s on 7 cores, beside a
 sign-off run on the other eight.
 
-Not rerun for this layout: sign-off's static drop with the bump grid at
-other offsets (r17, on the earlier layout), and the matrix of gate faults
-on the routed netlist (r17).
+Sign-off's static drop with the bump grid at the nine offsets that were
+worst in r17 (``make ir_offsets``, 3 runs side by side at 2 threads each),
+at the workload's power of this layout:
+
+=============== ============== ============== ==============================
+offset x, y     VDD drop       VSS drop       r17, VDD / VSS
+=============== ============== ============== ==============================
+0, 0            2.05%, 14.4 mV 1.11%, 7.8 mV  2.08% / 1.16%
+0, 45           2.24%, 15.7 mV 1.04%, 7.3 mV  2.27% / 1.15%
+1, 45           2.24%, 15.7 mV 1.14%, 8.0 mV  2.27% / 1.16%
+0, 46           2.17%, 15.2 mV 0.99%, 6.9 mV  2.20% / 1.07%
+45, 45          2.13%, 14.9 mV 1.08%, 7.5 mV  2.16% / 1.13%
+49, 45          2.11%, 14.7 mV 1.09%, 7.6 mV  2.13% / 1.16%
+47.5, 45        2.11%, 14.7 mV 1.07%, 7.5 mV  2.13% / 1.08%
+20, 32.5        1.32%, 9.2 mV  2.14%, 15.0 mV 1.32% / 2.25%
+20, 27.5        1.36%, 9.5 mV  1.95%, 13.6 mV 1.36% / 2.06%
+20, 30          1.34%, 9.4 mV  1.90%, 13.3 mV 1.35% / 2.01%
+=============== ============== ============== ==============================
+
+All are within the 2.4% limit. The other 38 offsets of r17 and the
+offsets between samples were not run on this layout. Not rerun either:
+the matrix of gate faults on the routed netlist (r17).
