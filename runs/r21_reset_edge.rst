@@ -156,6 +156,13 @@ FF)::
     setup/bist/FF    0.41116 ns, u_walker.g_lane[0].gather_nb[55]$_DFFE_PP_/QN to scan_lockup_3/D
     hold/bist/FF     0.012914 ns, g_lane[1].u_lane.u_back.u_bytes.g_slot[0].byte_q[13][4]$_DFFE_PP_/QN to g_lane[1].u_lane.u_back.u_bytes.g_slot[1].byte_q[29][4]$_DFFE_PP_/SI
 
+``make signoff`` from a clean clone of c6d9bb7, which holds the new
+record, into an empty build folder then took 3,037 s and ended with
+SIGNOFF PASS, 28 passed, the record compared (18 of 18 items). The lock
+check was not applicable there because sign-off found no locked copy of
+the limits beside that clone. Its final DEF, netlist and GDS were the
+same byte for byte again, and the project's own checks passed.
+
 The project's own checks on the final database: 16 chains of 1,010 to
 1,011 flip-flops with 2,176 bits shifted through, no control output
 unknown after reset, BIST through the TAP with all twelve macros passing
