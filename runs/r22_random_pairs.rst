@@ -166,7 +166,9 @@ tile in 53, and no frame start followed in 39.
 What was not run
 ----------------
 
-The netlist was not run, nor Verilator. The pair's first transfer came 40
+On the final netlist of r21's layout (``RANDOM_DESIGN`` as for
+``bench_random``), seeds 1 to 60 of both new runs passed, 120 of 120 runs
+in 192 s on 7 threads. Verilator was not run. The pair's first transfer came 40
 cycles or more after the core's release in only 7 runs, so STATUS bit 0
 and the counters out of reset were judged there seldom, and in the 208
 runs in between STATUS bit 0 was not judged. No pair lets the core reset
@@ -175,5 +177,7 @@ drawn in the BIST-in-reset runs of ``bench_random_reset``, so a planted
 fault on that path is run only by the fault target. Three resets at once,
 the TAP reset with either, a fabric reset during BIST and MBIST_RUN loaded
 while ``rst_n`` falls but before the core takes the reset are not drawn.
-CI was not run, and line and branch coverage of the new runs was not
-measured.
+CI from a clean clone of 5e9d36e, which runs both new runs for 30 seeds
+and ``bench_random_pair_fault``, passed: 10 steps, 0 failed, in 1,321 s on
+7 cores, the random reset step 66 s of it. Line and branch coverage of the
+new runs was not measured.
