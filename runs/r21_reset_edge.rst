@@ -221,5 +221,11 @@ offset x, y     VDD drop       VSS drop       r17, VDD / VSS
 =============== ============== ============== ==============================
 
 All are within the 2.4% limit. The other 38 offsets of r17 and the
-offsets between samples were not run on this layout. Not rerun either:
-the matrix of gate faults on the routed netlist (r17).
+offsets between samples were not run on this layout.
+
+``make bench_netlist_fault_matrix`` on this layout's routed netlist, at
+``-j6`` in 62 s, gave r17's counts for every fault: the tile-buffer gate
+and the clock-gate enable fail 12 of 12 runs, the row-cache read gate, the
+row-cache flip-flop past its gate and byte 0 on the other slot's gate 11
+of 12 (the BIST run with a planted macro fault, which codes no tile,
+passes), and byte 0 past its gate 0 of 12.
