@@ -466,11 +466,16 @@ bench_random_pair_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FIL
 # Random runs with BIST requested through the TAP in mid-traffic, on the
 # cases of the reset runs: MBIST_RUN loaded at a point drawn from the seed,
 # the run left to finish or cut by another instruction, the core reset or
-# the TAP reset. One seed in four plants a stuck bit in the macro that the
-# seed picks, and the run expects that fail bit alone. An entry of
-# BIST_MACROS is the text that picks a macro's instance and its fail bit.
-# Each run is judged as in bench_random.
+# the TAP reset (random_bist). A second run (random_bist_more) puts fabric
+# resets, counter and STATUS reads and MBIST_RUN loaded again into the run,
+# and ends it by another instruction or by the TAP reset with the test
+# clock stopped. The rows of the second run follow all rows of the first.
+# One seed in four plants a stuck bit in the macro that the seed picks, and
+# the run expects that fail bit alone. An entry of BIST_MACROS is the text
+# that picks a macro's instance and its fail bit. Each run is judged as in
+# bench_random.
 BIST_SEEDS ?= $(shell seq 1 60)
+BIST_RUNS ?= random_bist random_bist_more
 BIST_DIR := $(CHECKS_DIR)/bench_random_bist
 BIST_MACROS := u_mem_s0b0:0 u_mem_s0b1:1 u_mem_s0b2:2 u_mem_s0b3:3 u_mem_s1b0:4 u_mem_s1b1:5 \
     u_mem_s1b2:6 u_mem_s1b3:7 g_lane[0]:8 g_lane[1]:9 g_lane[2]:10 g_lane[3]:11
@@ -480,12 +485,14 @@ BIST_MACROS := u_mem_s0b0:0 u_mem_s0b1:1 u_mem_s0b2:2 u_mem_s0b3:3 u_mem_s1b0:4 
 define bist_rows
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RANDOM_DESIGN) $(BENCH_NETLIST_SUFFIX) > $(1)/bench.f && \
 	macros=($(BIST_MACROS)); \
-	for seed in $(3); do \
-	    fault=""; \
-	    if [ $$((seed % 4)) -eq 0 ]; then \
-	        entry=$${macros[$$((seed / 4 % 12))]}; fault=" +sram_fault=$${entry%%:*} +expect_fail=$${entry#*:}"; \
-	    fi; \
-	    echo "+test=random_bist +seed=$$seed +case_dir=$(abspath $(2))/seed_$$seed$$fault"; \
+	for test in $(BIST_RUNS); do \
+	    for seed in $(3); do \
+	        fault=""; \
+	        if [ $$((seed % 4)) -eq 0 ]; then \
+	            entry=$${macros[$$((seed / 4 % 12))]}; fault=" +sram_fault=$${entry%%:*} +expect_fail=$${entry#*:}"; \
+	        fi; \
+	        echo "+test=$$test +seed=$$seed +case_dir=$(abspath $(2))/seed_$$seed$$fault"; \
+	    done; \
 	done > $(1)/runs.txt
 endef
 
@@ -506,6 +513,7 @@ bench_random_bist: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIGN
 BIST_FAULT_DIR := $(CHECKS_DIR)/faults/bench_random_bist
 BIST_FAULT_SEED := 1
 
+bench_random_bist_fault: BIST_RUNS := random_bist
 bench_random_bist_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIGN) $(RANDOM_MODEL)
 	@rm -rf $(BIST_FAULT_DIR) && mkdir -p $(BIST_FAULT_DIR)/cases
 	@python3 model/gen_random.py --out $(BIST_FAULT_DIR)/cases $(RESET_CASE_OPTIONS) $(BIST_FAULT_SEED) \
@@ -519,6 +527,52 @@ bench_random_bist_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_
 	@grep -q "BIST fail bits" $(BIST_FAULT_DIR)/logs/1.log \
 	    || { echo "bench_random_bist_fault: the run failed without 'BIST fail bits', see $(BIST_FAULT_DIR)/logs/1.log"; exit 1; }
 	@echo "bench_random_bist_fault: fails as it should: $$(grep -m1 'BIST fail bits' $(BIST_FAULT_DIR)/logs/1.log)"
+
+# The events of random_bist_more on spoiled copies of the RTL, each on one
+# seed, must fail with the message given. The status copy clears STATUS's
+# synchronizer with the fabric reset, and the ctrl copy resets CTRL only
+# while the core is in reset, which the first transfer after a fabric reset
+# in BIST shows. The counter copy clears the counters while BIST runs,
+# which a counter read in BIST shows. The reload copy reads done in
+# MBIST_RUN's register only once done has been low since the last
+# Update-IR, so that MBIST_RUN loaded again after done reads done low. The
+# tap copy clears the BIST request only at a test clock edge, so that the
+# TAP reset with the clock stopped leaves BIST running. The running copy
+# drops STATUS bit 1 at done. On the clean RTL, a run that ends by the TAP
+# reset after done, with macro 1 stuck and fail bit 6 expected, must fail
+# on the fail bits.
+BIST_MORE_FAULT_DIR := $(CHECKS_DIR)/faults/bench_random_bist_more
+BIST_MORE_FAULT := tests/faults/rtl_bist_more.py
+
+# $(1) the name, $(2) the command that spoils, $(3) the RTL file it spoils,
+# $(4) the seed, $(5) further plusargs, $(6) the message
+define bist_more_fault_run
+	dir=$(BIST_MORE_FAULT_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir/cases && \
+	$(2) $(3) $$dir/$(notdir $(3)) && \
+	python3 model/gen_random.py --out $$dir/cases $(RESET_CASE_OPTIONS) $(4) > $$dir/cases.txt \
+	    || { echo "bench_random_bist_more_fault: the $(1) case could not be made"; exit 1; }; \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(patsubst $(3),$$dir/$(notdir $(3)),$(RTL_FILES)) \
+	    $(BENCH_NETLIST_SUFFIX) > $$dir/bench.f; \
+	echo "+test=random_bist_more +seed=$(4) +case_dir=$(abspath $(BIST_MORE_FAULT_DIR))/$(1)/cases/seed_$(4)$(5)" > $$dir/runs.txt; \
+	$(call simulate_batch,$$dir/bench.f,$(BENCH_TOP),$$dir/runs.txt,$$dir/logs,$$dir/batch.log); \
+	[ -f $$dir/logs/1.log ] || { echo "bench_random_bist_more_fault: no log of the $(1) run, see $$dir/batch.log"; exit 1; }; \
+	if [ "$$(cat $$dir/logs/1.status 2>/dev/null)" = "0" ] && [ "$$(tail -n 1 $$dir/logs/1.log)" = "BENCH PASS" ] \
+	    && ! grep -q "^ERROR" $$dir/logs/1.log; then \
+	    echo "bench_random_bist_more_fault: the $(1) run of seed $(4) passed"; exit 1; fi; \
+	grep -q "^ERROR.*$(6)" $$dir/logs/1.log \
+	    || { echo "bench_random_bist_more_fault: the $(1) run of seed $(4) failed without '$(6)', see $$dir/logs/1.log"; exit 1; }; \
+	echo "bench_random_bist_more_fault: $(1), seed $(4): fails as it should: $$(grep -m1 "^ERROR.*$(6)" $$dir/logs/1.log)"
+endef
+
+.PHONY: bench_random_bist_more_fault
+bench_random_bist_more_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL) $(BIST_MORE_FAULT)
+	@$(call bist_more_fault_run,status,python3 $(BIST_MORE_FAULT) status,rtl/ahb_cfg.sv,10,,STATUS in the first cycle after a fabric reset in BIST)
+	@$(call bist_more_fault_run,ctrl,python3 $(BIST_MORE_FAULT) ctrl,rtl/ahb_cfg.sv,16,,CTRL in the first cycle after a fabric reset in BIST)
+	@$(call bist_more_fault_run,counter,python3 $(BIST_MORE_FAULT) counter,rtl/ahb_cfg.sv,5,,while BIST runs reads)
+	@$(call bist_more_fault_run,reload,python3 $(BIST_MORE_FAULT) reload,rtl/jtag_tap.sv,1,,MBIST_RUN loaded again after done reads done)
+	@$(call bist_more_fault_run,tap,python3 $(BIST_MORE_FAULT) tap,rtl/jtag_tap.sv,3,,the TAP reset with the test clock stopped reads)
+	@$(call bist_more_fault_run,running,python3 $(BIST_MORE_FAULT) running,rtl/musanze_enc.sv,1,,STATUS among the events of BIST)
+	@$(call bist_more_fault_run,macro,cp,rtl/mbist_ctrl.sv,6, +sram_fault=u_mem_s0b1 +expect_fail=6,BIST fail bits .* after the TAP reset with the test clock stopped)
 
 # The top level asserts that no stream port completes a transfer at an edge
 # at which the datapath takes a reset. On a copy of the top level whose

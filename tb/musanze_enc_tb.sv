@@ -3202,6 +3202,398 @@ module musanze_enc_tb;
         check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
     endtask
 
+    // Random BIST runs with events inside them: fabric resets, register reads and MBIST_RUN loaded
+    // again, the run ended by another instruction or by the TAP reset with the test clock stopped
+
+    localparam int EVENT_FABRIC_RESET = 0;
+    localparam int EVENT_COUNTER_READ = 1;
+    localparam int EVENT_STATUS_READ = 2;
+    localparam int EVENT_RELOAD = 3;
+
+    // The first events stop short of done, which rises about 5,140 clk cycles into the run.
+    localparam int EVENTS_BEFORE_DONE = 4900;
+
+    // counters while BIST holds them: the bounds at the request, then the first reading
+    longint bist_count_low [3];
+    longint bist_count_high [3];
+    bit bist_count_read [3];
+    logic [31:0] bist_count_value [3];
+
+    function automatic int counter_index(input logic [11:0] addr);
+        case (addr)
+            ADDR_TILE_COUNT: return 0;
+            ADDR_BIN_COUNT: return 1;
+            default: return 2;
+        endcase
+    endfunction
+
+    function automatic void hold_counts_for_bist();
+        bist_count_low[0] = longint'(tiles_out);
+        bist_count_high[0] = longint'(tiles_out);
+        bist_count_low[1] = bins_of_tiles(0, tiles_out - 1);
+        bist_count_high[1] = bins_of_tiles(0, tiles_received(beats_taken) - 1);
+        bist_count_low[2] = longint'(errors_received(bist_request_beats));
+        bist_count_high[2] = longint'(errors_received(beats_taken));
+
+        // A stuck macro may spoil the coding before BIST, so its bin count is not known.
+        if (chunks_unchecked) begin
+            bist_count_low[1] = 0;
+            bist_count_high[1] = 64'hFFFF_FFFF;
+        end
+        for (int c = 0; c < 3; c++) begin
+            bist_count_read[c] = 1'b0;
+            bist_count_value[c] = '0;
+        end
+    endfunction
+
+    // Once read in BIST, a counter must read the same value for the rest of the run.
+    function automatic void judge_count_in_bist(input logic [11:0] addr, input logic [31:0] data, input string when);
+        int c;
+        longint low;
+        longint high;
+        c = counter_index(addr);
+        low = bist_count_read[c] ? longint'(bist_count_value[c]) : bist_count_low[c];
+        high = bist_count_read[c] ? longint'(bist_count_value[c]) : bist_count_high[c];
+        if ($isunknown(data) || longint'(data) < low || longint'(data) > high) begin
+            report_error($sformatf("%s %s reads %0d, expected %0d to %0d%s", counter_name(addr), when, data, low, high,
+                bist_count_read[c] ? " as read before in this run" : " as at the request"));
+        end else begin
+            bist_count_read[c] = 1'b1;
+            bist_count_value[c] = data;
+        end
+    endfunction
+
+    // A counter read may be in flight when the fabric reset falls. The first transfer after the
+    // release must find BIST running and the counters as BIST holds them.
+    task automatic fabric_reset_in_bist(output string note);
+        logic [11:0] addr;
+        bit stop_input;
+        bit in_flight;
+        int hold;
+        string first;
+
+        // ENABLE written to 0 in some runs, so that the reset must bring it back before BIST ends
+        stop_input = draw(2) == 0;
+        if (stop_input) begin
+            ahb_write(ADDR_CTRL, 32'h0, SIZE_WORD);
+            check_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing 0 in BIST");
+        end
+
+        ahb_busy = 1'b1;
+        next_hclk_cycle();
+        in_flight = draw(2) == 0;
+        if (in_flight) begin
+            ahb_hsel = 1'b1;
+            ahb_htrans = 2'b10;
+            ahb_haddr = draw_counter();
+            ahb_hwrite = 1'b0;
+            ahb_hsize = SIZE_WORD;
+            next_hclk_cycle();
+            ahb_hsel = 1'b0;
+            ahb_htrans = 2'b00;
+            repeat (draw(10)) begin
+                next_hclk_cycle();
+            end
+        end else begin
+            ahb_hsel = 1'b0;
+            ahb_htrans = 2'b00;
+        end
+
+        // transfers during the reset, writes carrying 0 for CTRL
+        ahb_hresetn = 1'b0;
+        hold = draw(2) == 0 ? 1 + draw(4) : 1 + draw(40);
+        repeat (hold) begin
+            logic [31:0] bus;
+            bus = next_random(RESET_STREAM);
+            ahb_hsel = bus[0] | bus[1];
+            ahb_htrans = {bus[2] | bus[3], 1'b0};
+            ahb_haddr = bus[4] ? ADDR_CTRL : bus[15:4];
+            ahb_hwrite = bus[5];
+            ahb_hsize = SIZE_WORD;
+            ahb_hwdata = 32'h0;
+            next_hclk_cycle();
+        end
+        ahb_hresetn = 1'b1;
+
+        // the first cycle after the release
+        case (draw(3))
+            0: begin
+                first = "STATUS";
+                queue_transfer(0, ADDR_STATUS, 1'b0, SIZE_WORD, '0);
+                ahb_run(1, 1'b1);
+                if (xfer_rdata[0][1:0] !== 2'b11 || first_address_waits != 0 || xfer_waits[0] != 0) begin
+                    report_error($sformatf("STATUS in the first cycle after a fabric reset in BIST reads %h after %0d and %0d wait states, expected 3 at once",
+                        xfer_rdata[0], first_address_waits, xfer_waits[0]));
+                end
+            end
+            1: begin
+                first = "CTRL";
+                queue_transfer(0, ADDR_CTRL, 1'b0, SIZE_WORD, '0);
+                ahb_run(1, 1'b1);
+                if (xfer_rdata[0] !== CTRL_RESET || first_address_waits != 0 || xfer_waits[0] != 0) begin
+                    report_error($sformatf("CTRL in the first cycle after a fabric reset in BIST reads %h after %0d and %0d wait states, expected %h at once",
+                        xfer_rdata[0], first_address_waits, xfer_waits[0], CTRL_RESET));
+                end
+            end
+            default: begin
+                addr = draw_counter();
+                first = counter_name(addr);
+                queue_transfer(0, addr, 1'b0, SIZE_WORD, '0);
+                ahb_run(1, 1'b1);
+                judge_count_in_bist(addr, xfer_rdata[0], "in the first cycle after a fabric reset in BIST");
+            end
+        endcase
+        note = $sformatf("fabric reset for %0d hclk cycles%s%s, %s read first after it", hold, stop_input ? " after ENABLE written to 0" : "",
+            in_flight ? " with a counter read in flight" : "", first);
+    endtask
+
+    // MBIST_RUN loaded again keeps the run going. A finished run must still read done.
+    task automatic reload_in_bist(input int done_cycle, output string note);
+        logic [31:0] value;
+        bist_tracking = 1'b0;
+        tap_load_ir(IR_MBIST_RUN);
+        bist_tracking = 1'b1;
+        if (done_cycle >= 0) begin
+            tap_scan_dr(1, 32'h0, value);
+            if (value[0] !== 1'b1) begin
+                report_error($sformatf("MBIST_RUN loaded again after done reads done %b, expected the finished run's done", value[0]));
+            end
+            note = "MBIST_RUN loaded again after done";
+        end else begin
+            note = "MBIST_RUN loaded again";
+        end
+    endtask
+
+    task automatic bist_event(input int kind, input int done_cycle, inout int tally [4]);
+        logic [11:0] addr;
+        logic [31:0] data;
+        int waits;
+        int at;
+        string note;
+        at = cycle - bist_start_cycle;
+        case (kind)
+            EVENT_FABRIC_RESET: fabric_reset_in_bist(note);
+            EVENT_COUNTER_READ: begin
+                addr = draw_counter();
+                ahb_read(addr, data, waits);
+                judge_count_in_bist(addr, data, "while BIST runs");
+                note = $sformatf("%s read, %0d after %0d wait states", counter_name(addr), data, waits);
+            end
+            EVENT_STATUS_READ: begin
+                check_register(ADDR_STATUS, 32'h3, 32'h3, "STATUS among the events of BIST");
+                note = "STATUS read";
+            end
+            default: reload_in_bist(done_cycle, note);
+        endcase
+        tally[kind]++;
+        $display("BIST event %0d clk cycles after the request%s: %s", at, done_cycle >= 0 ? ", done seen" : "", note);
+    endtask
+
+    // The TAP reset falls and rises with the test clock stopped. BIST must end at once, seen in
+    // STATUS before the clock runs again.
+    task automatic tap_reset_stopped(input logic [11:0] expected_fails, input int done_cycle, output string ending, output int first_tile,
+                                     output int malformed, output string restart);
+        logic [12:0] status;
+        logic bit_out;
+        int rule;
+        bit status_in_reset;
+        real hold_ns;
+
+        @(negedge tck);
+        tck_run = 1'b0;
+        #(2.5 * TCK_PERIOD_NS);
+        if (tck !== 1'b0) begin
+            stop_on_error("the test clock did not stop");
+        end
+        #(real'(draw(2000)) / 100.0);
+        trst_n = 1'b0;
+        close_bist_window();
+        expect_after_bist(first_tile, malformed, restart);
+        if (done_cycle >= 0) begin
+            rule = BIST_DONE;
+        end else if (bist_end_cycle - bist_start_cycle < MARCH_CYCLES) begin
+            rule = BIST_ABORTED;
+        end else begin
+            rule = BIST_EITHER;
+        end
+        ending = $sformatf("TAP reset with the test clock stopped %0d clk cycles after the request, done %s", bist_end_cycle - bist_start_cycle,
+            done_cycle >= 0 ? "seen" : "not seen");
+
+        status_in_reset = draw(2) == 0;
+        hold_ns = draw(2) == 0 ? 1.0 + real'(draw(1900)) / 100.0 : 20.0 + real'(draw(380));
+        if (status_in_reset) begin
+            repeat (60) @(posedge clk);
+            check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS in the TAP reset with the test clock stopped");
+            ending = {ending, ", STATUS read in it"};
+        end else begin
+            #(hold_ns);
+        end
+        tms = 1'b0;
+        trst_n = 1'b1;
+        #(1.0 + real'(draw(3000)) / 100.0);
+        if (!status_in_reset) begin
+            repeat (60) @(posedge clk);
+            check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS after the TAP reset with the test clock stopped");
+            ending = {ending, ", STATUS read after it"};
+        end
+
+        // first test clock cycle: Test-Logic-Reset to Run-Test/Idle
+        tap_step(1'b0, 1'b0, bit_out);
+        check_idcode("in the first scan after the TAP reset");
+        tap_load_ir(IR_MBIST_STATUS);
+        read_bist_status(status);
+        judge_bist_status(status, expected_fails, rule, "after the TAP reset with the test clock stopped");
+    endtask
+
+    task automatic run_random_bist_more();
+        logic [11:0] expected_fails;
+        logic [12:0] status;
+        logic [3:0] code;
+        string fault;
+        string request_traffic;
+        string ending;
+        string restart;
+        string readings;
+        string reading;
+        int expect_fail;
+        int request_cycle;
+        int request_beats;
+        int frame_limit;
+        int events;
+        int events_after_done;
+        int kind;
+        int done_cycle;
+        int first_tile;
+        int malformed;
+        int start_tck;
+        int tally [4];
+        bit polling;
+        longint before_low [3];
+        longint before_high [3];
+
+        expected_fails = '0;
+        if ($value$plusargs("expect_fail=%d", expect_fail)) begin
+            if (expect_fail < 0 || expect_fail > 11) begin
+                stop_on_error($sformatf("+expect_fail=%0d names no fail bit", expect_fail));
+            end
+            expected_fails[expect_fail] = 1'b1;
+        end
+        fault = "";
+        void'($value$plusargs("sram_fault=%s", fault));
+        chunks_unchecked = fault.len() > 0;
+        bist_tracking = 1'b1;
+
+        expect_tiles(0, n_tiles);
+        @(posedge clk);
+        fork
+            send_beats(0, n_beats);
+        join_none
+        @(posedge clk);
+
+        stage = "test access before BIST";
+        tap_reset_by_tms();
+        check_idcode("after reset");
+
+        // the request, in most runs before the last frame start
+        frame_limit = last_frame_beat();
+        if (frame_limit < 1 || draw(8) == 0) begin
+            frame_limit = n_beats;
+        end
+        wait_for_point(1 + draw(frame_limit), draw_delay());
+        maybe_wait_output();
+        maybe_hold_output();
+        stage = "BIST request";
+        tap_load_ir(IR_MBIST_RUN);
+        request_cycle = bist_start_cycle;
+        request_beats = bist_request_beats;
+        request_traffic = bist_traffic;
+        release_output_later();
+
+        // Kinds 0 and 1 end with another instruction after done, 2 with the TAP reset after done,
+        // and 3 with the TAP reset at a drawn point.
+        events = 1 + draw(4);
+        events_after_done = draw(3);
+        kind = draw(4);
+        polling = draw(2) == 0;
+        done_cycle = -1;
+        for (int i = 0; i < 4; i++) begin
+            tally[i] = 0;
+        end
+
+        // events while the run goes on
+        stage = "BIST";
+        wait_bist_cut(bist_start_cycle + BIST_GRACE + 20, 1'b0, done_cycle);
+        hold_counts_for_bist();
+        for (int i = 0; i < events; i++) begin
+            wait_bist_cut(cycle + draw(1200), polling, done_cycle);
+            if (cycle - bist_start_cycle > EVENTS_BEFORE_DONE) begin
+                break;
+            end
+            bist_event(draw(4), done_cycle, tally);
+        end
+
+        if (kind == 3) begin
+            wait_bist_cut(cycle + draw(3000), polling, done_cycle);
+        end else begin
+            // polled to done, then the events after it
+            start_tck = tck_cycles;
+            while (done_cycle < 0 && tck_cycles - start_tck < BIST_TCK_LIMIT) begin
+                wait_bist_cut(cycle + 1, 1'b1, done_cycle);
+            end
+            if (done_cycle < 0) begin
+                report_error($sformatf("MBIST_RUN still reads done low after %0d test clock cycles", BIST_TCK_LIMIT));
+            end else begin
+                $display("BIST done seen %0d clk cycles after the request", done_cycle - bist_start_cycle);
+            end
+            for (int i = 0; i < events_after_done; i++) begin
+                wait_bist_cut(cycle + draw(600), 1'b0, done_cycle);
+                bist_event(draw(4), done_cycle, tally);
+            end
+        end
+
+        // counts before the request, or as read in BIST
+        for (int c = 0; c < 3; c++) begin
+            before_low[c] = bist_count_read[c] ? longint'(bist_count_value[c]) : bist_count_low[c];
+            before_high[c] = bist_count_read[c] ? longint'(bist_count_value[c]) : bist_count_high[c];
+        end
+
+        if (kind < 2) begin
+            code = draw_instruction();
+            tap_load_ir(code);
+            expect_after_bist(first_tile, malformed, restart);
+            ending = $sformatf("instruction %b loaded %0d clk cycles after the request", code, bist_end_cycle - bist_start_cycle);
+            read_after_bist(code, status);
+            judge_bist_status(status, expected_fails, BIST_DONE, "after the instruction changed");
+        end else begin
+            tap_reset_stopped(expected_fails, done_cycle, ending, first_tile, malformed, restart);
+        end
+        stage = "after BIST";
+        $display("BIST request at cycle %0d after %0d beats (%s); %0d fabric resets, %0d counter reads, %0d STATUS reads, %0d reloads; %s%s; %s",
+            request_cycle, request_beats, request_traffic, tally[EVENT_FABRIC_RESET], tally[EVENT_COUNTER_READ], tally[EVENT_STATUS_READ],
+            tally[EVENT_RELOAD], ending, polling ? ", polled" : "", restart);
+        if (fault.len() > 0) begin
+            $display("macro fault %s, fail bits expected %b, chunks not compared", fault, expected_fails);
+        end
+        repeat (40) @(posedge hclk);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS after BIST");
+
+        wait_output_done();
+        if (tiles_out != n_tiles - first_tile) begin
+            report_error($sformatf("%0d tiles seen on the output after BIST, expected %0d", tiles_out, n_tiles - first_tile));
+        end
+        stage = "reading the counters";
+        check_counter_after_bist(ADDR_TILE_COUNT, longint'(n_tiles - first_tile), before_low[0], before_high[0], reading);
+        readings = {"TILE_COUNT ", reading};
+        if (!chunks_unchecked) begin
+            check_counter_after_bist(ADDR_BIN_COUNT, bins_of_tiles(first_tile, n_tiles - 1), before_low[1], before_high[1], reading);
+            readings = {readings, ", BIN_COUNT ", reading};
+        end
+        check_counter_after_bist(ADDR_ERROR_COUNT, longint'(malformed), before_low[2], before_high[2], reading);
+        readings = {readings, ", ERROR_COUNT ", reading};
+        $display("counters after BIST: %s", readings);
+        check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
+    endtask
+
     // bench state at time 0
     function automatic void clear_bench_state();
         rst_n = 1'b0;
@@ -3307,7 +3699,7 @@ module musanze_enc_tb;
             "malformed": load_case("malformed");
             "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist": load_case("short");
             "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap", "random_bist", "random_reset_pair",
-                "random_bist_in_reset": load_case("random");
+                "random_bist_in_reset", "random_bist_more": load_case("random");
             "bist_fault": case_name = "none";
             default: stop_on_error($sformatf("unknown test '%s'", test_name));
         endcase
@@ -3320,7 +3712,7 @@ module musanze_enc_tb;
 
         // The reset runs take gaps and stalls in half of the seeds.
         if (test_name == "random_reset_core" || test_name == "random_reset_ahb" || test_name == "random_reset_tap" || test_name == "random_bist"
-            || test_name == "random_reset_pair" || test_name == "random_bist_in_reset") begin
+            || test_name == "random_reset_pair" || test_name == "random_bist_in_reset" || test_name == "random_bist_more") begin
             random_state[RESET_STREAM] = 32'h2545_F491 ^ (seed << 12);
             if (test_name == "random_bist") begin
                 random_state[RESET_STREAM] = random_state[RESET_STREAM] ^ 32'h5BD1_E995;
@@ -3330,6 +3722,9 @@ module musanze_enc_tb;
             end
             if (test_name == "random_bist_in_reset") begin
                 random_state[RESET_STREAM] = random_state[RESET_STREAM] ^ 32'h27D4_EB2F;
+            end
+            if (test_name == "random_bist_more") begin
+                random_state[RESET_STREAM] = random_state[RESET_STREAM] ^ 32'h1656_67B1;
             end
             repeat (8) begin
                 void'(next_random(RESET_STREAM));
@@ -3365,6 +3760,7 @@ module musanze_enc_tb;
             "random_bist": run_random_bist();
             "random_reset_pair": run_random_reset_pair();
             "random_bist_in_reset": run_random_bist_in_reset();
+            "random_bist_more": run_random_bist_more();
             "ahb_regs": run_ahb_regs();
             "bist": run_bist(1'b0);
             "bist_fault": run_bist(1'b1);
