@@ -151,13 +151,16 @@ MBIST_STATUS 1001   13 bits: bit 0 done, bits 1 to 12 the fail bits of macros 0
 Macros 0 to 7 are the tile-buffer macros, slot times four plus bank, and
 macros 8 to 11 the context macros of lanes 0 to 3. A run starts when
 MBIST_RUN becomes the instruction (Update-IR) and takes about 5,200 ``clk``
-cycles; done then rises and the fail bits hold. The run is polled through
-MBIST_RUN's own register, which captures done. Loading another instruction
-ends the run, or aborts it with done low if it has not finished, and the
-encoder restarts as after a core reset, waiting for a frame start. Done and
-the fail bits stay readable through MBIST_STATUS until the next run starts or
-the core is reset, so a TAP reset after a finished run leaves them as they
-are. BIST leaves TILE_COUNT, BIN_COUNT and ERROR_COUNT as they are.
+cycles; done then rises and the fail bits hold. Loading MBIST_RUN again
+while it is the instruction keeps the request high, so the run carries on
+without a restart and a finished run still reads done. The run is polled
+through MBIST_RUN's own register, which captures done. Loading another
+instruction ends the run, or aborts it with done low if it has not
+finished, and the encoder restarts as after a core reset, waiting for a
+frame start. Done and the fail bits stay readable through MBIST_STATUS
+until the next run starts or the core is reset, so a TAP reset after a
+finished run leaves them as they are. BIST leaves TILE_COUNT, BIN_COUNT and
+ERROR_COUNT as they are.
 
 The request reaches the core through a synchronizer, so the pixel input and
 the coded output stop within one ``tck`` cycle and 20 ``clk`` cycles of
