@@ -186,3 +186,9 @@ Records of runs outside the layout flow:
   fabric reset overlapping or with MBIST_RUN loaded while the core is in
   reset, and the interface now says that such a run starts after the
   release.
+* :doc:`r23_random_bist_more`: events inside the random BIST run, at
+  ca83a90; 300 runs of seeds 1 to 300 pass on the RTL, each with fabric
+  resets, counter and STATUS reads or MBIST_RUN loaded again while BIST
+  runs, ended by another instruction or by the TAP reset with the test
+  clock stopped, and the interface now says that MBIST_RUN loaded again
+  carries the run on.
