@@ -613,3 +613,22 @@ bench_port_reset_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILE
 	@$(call port_fault_run,core,5,random_reset_core,$(PORT_FAULT_INPUT))
 	@$(call port_fault_run,core,9,random_reset_core,$(PORT_FAULT_OUTPUT))
 	@$(call port_fault_run,bist,1,random_bist,$(PORT_FAULT_INPUT))
+
+# Counter reads across a fabric reset, on the configuration slave alone: a
+# BIN_COUNT read is cut by ahb_hresetn after a drawn wait, and a second read
+# in the first cycle after the release must return a value that the counter
+# held during that read. This is a listed miss, out of CI: the slave can
+# return the cut read's snapshot (see the README's open items).
+SNAPSHOT_DIR := $(CHECKS_DIR)/ahb_snapshot
+SNAPSHOT_SEED ?= 1
+
+.PHONY: bench_ahb_snapshot
+bench_ahb_snapshot: rtl/sync_2ff.sv rtl/ahb_cfg.sv tb/ahb_cfg_snapshot_tb.sv
+	@rm -rf $(SNAPSHOT_DIR) && mkdir -p $(SNAPSHOT_DIR)
+	@printf '%s\n' $^ > $(SNAPSHOT_DIR)/bench.f
+	@$(call simulate,$(SNAPSHOT_DIR)/bench.f,ahb_cfg_snapshot_tb,+seed=$(SNAPSHOT_SEED),$(SNAPSHOT_DIR)/bench.log) \
+	    || { echo "bench_ahb_snapshot: the simulator stopped, see $(SNAPSHOT_DIR)/bench.log"; exit 1; }
+	@grep "^FIGURE" $(SNAPSHOT_DIR)/bench.log
+	@if [ "$$(tail -n 1 $(SNAPSHOT_DIR)/bench.log)" != "BENCH PASS" ] || grep -q "^ERROR" $(SNAPSHOT_DIR)/bench.log; then \
+	    grep -m 1 "^ERROR" $(SNAPSHOT_DIR)/bench.log; echo "bench_ahb_snapshot: failed, see $(SNAPSHOT_DIR)/bench.log"; exit 1; fi
+	@echo "bench_ahb_snapshot: passed"
