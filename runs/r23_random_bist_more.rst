@@ -173,7 +173,8 @@ phase, which the interface (Configuration registers) does not allow.
 ``make bench_ahb_snapshot`` then ran the configuration slave alone, with
 BIN_COUNT moving by 7 a ``clk`` cycle, a counter read cut by the fabric
 reset after 0 to 12 ``hclk`` cycles and a second read in the first cycle
-after the release. With seed 1, 75 of 3,000 second reads returned the cut
+after the release. With seed 1 and the bench's stop at 20 errors lifted
+in a copy, 75 of 3,000 second reads returned the cut
 read's snapshot, about six ``clk`` cycles older than their own address
 phase, all with the reset 0 or 1 cycle after the cut read's address phase
 and 1 or 2 cycles long::
