@@ -160,8 +160,11 @@ not by the time of done. The rule that a second reading of a counter in
 BIST equals the first was met in 41 runs but has no spoiled copy of its
 own. BIN_COUNT is not bounded in the 75 runs with a stuck macro. A fabric
 reset during BIST meets neither the core reset nor the TAP reset, and no
-event falls inside another. The final netlist and CI were not run, and
-line and branch coverage of the new run was not measured.
+event falls inside another. The final netlist was not run, and line and
+branch coverage of the new run was not measured. CI from a clean clone of
+7dae9bb, which runs the new run for 60 seeds and
+``bench_random_bist_more_fault``, passed: 10 steps, 0 failed, in 1,419 s
+on 7 cores, the random BIST step 61 s of it.
 
 Reading ``ahb_cfg`` suggests a case that no run draws. After a fabric
 reset that abandons a counter read, a read in the first cycles after the
