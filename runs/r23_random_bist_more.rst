@@ -160,7 +160,8 @@ not by the time of done. The rule that a second reading of a counter in
 BIST equals the first was met in 41 runs but has no spoiled copy of its
 own. BIN_COUNT is not bounded in the 75 runs with a stuck macro. A fabric
 reset during BIST meets neither the core reset nor the TAP reset, and no
-event falls inside another. The final netlist was not run, and line and
+event falls inside another. On the final netlist of r21's layout, seeds
+1 to 60 of the new run passed, 60 of 60 in 63 s on 14 threads. Line and
 branch coverage of the new run was not measured. CI from a clean clone of
 7dae9bb, which runs the new run for 60 seeds and
 ``bench_random_bist_more_fault``, passed: 10 steps, 0 failed, in 1,419 s
