@@ -632,3 +632,19 @@ bench_ahb_snapshot: rtl/sync_2ff.sv rtl/ahb_cfg.sv tb/ahb_cfg_snapshot_tb.sv
 	@if [ "$$(tail -n 1 $(SNAPSHOT_DIR)/bench.log)" != "BENCH PASS" ] || grep -q "^ERROR" $(SNAPSHOT_DIR)/bench.log; then \
 	    grep -m 1 "^ERROR" $(SNAPSHOT_DIR)/bench.log; echo "bench_ahb_snapshot: failed, see $(SNAPSHOT_DIR)/bench.log"; exit 1; fi
 	@echo "bench_ahb_snapshot: passed"
+
+# One run of the bench on the RTL, with the plusargs of BENCH_ARGS. The run
+# passes only with BENCH PASS as its last line and no ERROR line.
+BENCH_ARGS ?= +test=reset_core
+BENCH_RTL_DIR := $(CHECKS_DIR)/bench_rtl
+
+.PHONY: bench_rtl
+bench_rtl: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES)
+	@mkdir -p $(BENCH_RTL_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) > $(BENCH_RTL_DIR)/bench.f
+	@log=$(BENCH_RTL_DIR)/$$(echo '$(BENCH_ARGS)' | tr -c 'a-zA-Z0-9_=\n' _).log; \
+	$(call simulate,$(BENCH_RTL_DIR)/bench.f,$(BENCH_TOP),$(BENCH_ARGS),$$log); \
+	grep -m 5 "^ERROR" $$log; \
+	if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q "^ERROR" $$log; then \
+	    echo "bench_rtl: $(BENCH_ARGS): failed, see $$log"; exit 1; fi; \
+	echo "bench_rtl: $(BENCH_ARGS): BENCH PASS"
