@@ -182,12 +182,14 @@ module ahb_cfg #(
     );
 
     // CTRL.ENABLE to clk
+    // Not reset by core_rst, so that after the core reset the input acts
+    // only on the value that CTRL holds.
     sync_2ff #(
         .WIDTH       (1),
         .RESET_VALUE (1'b1)
     ) u_enable_sync (
         .clk (clk),
-        .rst (core_rst),
+        .rst (1'b0),
         .d   (ctrl_enable_q),
         .q   (cfg_enable)
     );
