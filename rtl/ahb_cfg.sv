@@ -2,7 +2,9 @@
 // ID, CONFIG, CTRL and STATUS answer with no wait state. A counter read
 // holds hreadyout low while a four-phase request and acknowledge takes a
 // snapshot of all three counters on clk, then returns the selected one.
-// Every AHB output comes straight from an hclk flip-flop.
+// Neither reset ever drops the request or the acknowledge out of turn, so
+// an acknowledge always belongs to the request that is up, and a read
+// completes only on the answer to a request that it raised itself.
 module ahb_cfg #(
     parameter int LANES = 4
 ) (
@@ -53,6 +55,8 @@ module ahb_cfg #(
     logic        ctrl_write_q;
     logic        hreadyout_q;
     logic        req_q;
+    logic        own_q;
+    logic        req_start;
     logic [1:0]  counter_sel_q;
     logic [31:0] rdata_q;
 
@@ -118,37 +122,50 @@ module ahb_cfg #(
         end
     end
 
-    // reads and the counter handshake
-    // A new request waits until the acknowledge of the previous one has
-    // fallen. A read that sees the core in reset, before or during the
-    // handshake, completes at once with 0.
+    // reads
+    // A counter read raises the request only when the handshake is idle.
+    // The fabric reset abandons the read but not its request, which runs
+    // to its end on its own, and the next read waits for it. A read that
+    // sees the core in reset before it raises a request completes at once
+    // with 0.
+    assign req_start = !hrst && !req_q && !ack_synced && core_up_synced && !ahb_hwrite
+        && (hreadyout_q ? (taken && counter_word) : !own_q);
+
     always_ff @(posedge hclk) begin
         if (hrst) begin
             hreadyout_q   <= 1'b1;
-            req_q         <= 1'b0;
+            own_q         <= 1'b0;
             counter_sel_q <= '0;
             rdata_q       <= '0;
         end else if (hreadyout_q) begin
             if (taken && !ahb_hwrite) begin
                 if (counter_word && core_up_synced) begin
                     hreadyout_q   <= 1'b0;
-                    req_q         <= !ack_synced;
+                    own_q         <= req_start;
                     counter_sel_q <= word[1:0];
                 end else begin
                     rdata_q <= read_value;
                 end
             end
+        end else if (own_q) begin
+            if (req_q && ack_synced) begin
+                hreadyout_q <= 1'b1;
+                own_q       <= 1'b0;
+                rdata_q     <= snapshot_value;
+            end
         end else if (!core_up_synced) begin
             hreadyout_q <= 1'b1;
-            req_q       <= 1'b0;
             rdata_q     <= '0;
-        end else if (req_q && ack_synced) begin
-            hreadyout_q <= 1'b1;
-            req_q       <= 1'b0;
-            rdata_q     <= snapshot_value;
-        end else if (!req_q && !ack_synced) begin
-            req_q <= 1'b1;
+        end else if (req_start) begin
+            own_q <= 1'b1;
         end
+    end
+
+    // counter request
+    // The request has no reset. It falls whenever the acknowledge is high,
+    // and the core reset raises the acknowledge, so it starts low.
+    always_ff @(posedge hclk) begin
+        req_q <= !ack_synced && (req_q || req_start);
     end
 
     assign ahb_hreadyout = hreadyout_q;
@@ -194,9 +211,7 @@ module ahb_cfg #(
         .q   (cfg_enable)
     );
 
-    // The request synchronizer is not reset by core_rst. A reset value of 0
-    // would look like a fallen request after the core reset and let a new
-    // snapshot start under a read that is still waiting.
+    // request to clk
     sync_2ff #(
         .WIDTH       (1),
         .RESET_VALUE (1'b0)
@@ -237,22 +252,21 @@ module ahb_cfg #(
     end
 
     // core state and acknowledge
-    // After a core reset that met a request, core_up_q stays low until the
-    // request falls. The hclk side then sees the reset, ends its read with 0
-    // and drops the request, so the handshake returns to idle.
+    // The core reset raises the acknowledge with a snapshot of 0, which
+    // answers a request that the reset meets. An acknowledge that is
+    // already high keeps its snapshot. Either way the acknowledge falls
+    // only after the request has fallen.
     // A snapshot waits while the upper half of a counter has a carry
     // pending, which delays it by three cycles at most.
-    assign snapshot_load = req_synced && core_up_q && !ack_q && (carry_q == '0);
+    assign snapshot_load = req_synced && !ack_q && (carry_q == '0);
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
             core_up_q <= 1'b0;
-            ack_q     <= 1'b0;
+            ack_q     <= 1'b1;
         end else begin
-            if (!req_synced) begin
-                core_up_q <= 1'b1;
-            end
-            ack_q <= req_synced && (ack_q || snapshot_load);
+            core_up_q <= 1'b1;
+            ack_q     <= req_synced && (ack_q || snapshot_load);
         end
     end
 
@@ -260,7 +274,11 @@ module ahb_cfg #(
     // The snapshot has no reset, because it must hold while an acknowledge
     // may still be on its way to hclk. It is never read before it is loaded.
     always_ff @(posedge clk) begin
-        if (snapshot_load) begin
+        if (core_rst) begin
+            if (!ack_q) begin
+                snapshot_q <= '0;
+            end
+        end else if (snapshot_load) begin
             for (int c = 0; c < 3; c++) begin
                 snapshot_q[c] <= {high_q[c], low_q[c]};
             end
