@@ -6,7 +6,10 @@
 // input is registered in every cycle, and tvalid enables only control state.
 // Beats before the first tuser after reset are dropped, malformed tiles are
 // handled as the pixel input table asks, and tile_valid follows the last write
-// of a complete tile by one cycle.
+// of a complete tile by one cycle. The first complete tile after reset starts
+// a frame even when the tuser beat that ended the wait was discarded with its
+// tile, because a receiver starts its contexts afresh only at a chunk that
+// carries the frame-start flag.
 module pix_in (
     input  logic        clk,
     input  logic        rst,
@@ -44,6 +47,7 @@ module pix_in (
     logic       synced_q;
     logic       fill_slot_q;
     logic       frame_q;
+    logic       restart_q;
 
     // write stage
     logic [63:0] data_q;
@@ -131,6 +135,7 @@ module pix_in (
             synced_q <= 1'b0;
             fill_slot_q <= 1'b0;
             frame_q <= 1'b0;
+            restart_q <= 1'b1;
         end else if (keep) begin
             start_q <= tile_end | tile_cut;
             synced_q <= 1'b1;
@@ -143,7 +148,10 @@ module pix_in (
                 beat_q <= beat_q + 10'd1;
             end
             if (s_axis_pix_tuser | start_q) begin
-                frame_q <= s_axis_pix_tuser;
+                frame_q <= s_axis_pix_tuser | restart_q;
+            end
+            if (tile_end) begin
+                restart_q <= 1'b0;
             end
         end
     end
