@@ -119,6 +119,8 @@ module jtag_tap (
     // One shift register serves every instruction. TDI enters at bit 31 for
     // IDCODE, bit 12 for MBIST_STATUS and bit 0 for the one-bit registers.
     // MBIST_RUN captures done, so that a run can be polled without ending it.
+    // The fail bits are taken only under the synchronized done, which is
+    // high only while they stand still.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             dr_q <= '0;
@@ -126,7 +128,7 @@ module jtag_tap (
             case (ir_q)
                 IR_IDCODE:    dr_q <= IDCODE_VALUE;
                 IR_MBIST_RUN: dr_q <= {31'b0, done_synced};
-                IR_MBIST_STS: dr_q <= {19'b0, bist_result, done_synced};
+                IR_MBIST_STS: dr_q <= {19'b0, bist_result & {12{done_synced}}, done_synced};
                 default:      dr_q <= '0;
             endcase
         end else if (state_q == SHIFT_DR) begin

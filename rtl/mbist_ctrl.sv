@@ -3,8 +3,10 @@
 // collars' fail bits and run the six March elements once with a solid and
 // once with a checkerboard background, one operation a cycle over 256
 // addresses. When the last compare is done we register the fail bits and
-// raise done. Done and the fail bits hold after the request falls, so that
-// MBIST_STATUS can read them, until the next run starts or the core resets.
+// raise done. Done holds after the request falls, so that MBIST_STATUS can
+// read it, until the next run starts or the core resets. The fail bits
+// change only at the edge at which done rises and have no reset, so they
+// stand still whenever the TAP's copy of done is high.
 module mbist_ctrl (
     input  logic        clk,
     input  logic        rst,
@@ -105,7 +107,6 @@ module mbist_ctrl (
             state_q      <= IDLE;
             bist_sel_q   <= 1'b0;
             done_q       <= 1'b0;
-            result_q     <= '0;
             background_q <= 1'b0;
             element_q    <= '0;
             second_q     <= 1'b0;
@@ -120,7 +121,6 @@ module mbist_ctrl (
                     state_q      <= MARCH;
                     bist_sel_q   <= 1'b1;
                     done_q       <= 1'b0;
-                    result_q     <= '0;
                     background_q <= 1'b0;
                     element_q    <= '0;
                     second_q     <= 1'b0;
@@ -150,7 +150,6 @@ module mbist_ctrl (
                 DRAIN: begin
                     if (drain_q == 3'd0) begin
                         state_q  <= DONE;
-                        result_q <= bist_fail;
                         done_q   <= 1'b1;
                     end else begin
                         drain_q <= drain_q - 3'd1;
@@ -161,6 +160,13 @@ module mbist_ctrl (
                     state_q <= DONE;
                 end
             endcase
+        end
+    end
+
+    // fail bits
+    always_ff @(posedge clk) begin
+        if (!rst && req_synced && (state_q == DRAIN) && (drain_q == 3'd0)) begin
+            result_q <= bist_fail;
         end
     end
 

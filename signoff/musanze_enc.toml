@@ -108,10 +108,10 @@ to = ["u_ahb.rdata_q"]
 reason = "the counter snapshot holds still while the acknowledge is high, and hclk takes it only after the synchronized acknowledge"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_mbist.result_q"]
 to = ["u_tap.dr_q"]
-reason = "the BIST fail bits are registered before done rises and hold until the next run, so the TAP captures them only while they are still"
+reason = "the BIST fail bits change only at the clk edge at which done rises and have no reset, and the TAP captures them ANDed with its synchronized done, which is high only while they stand still"
 
 [[crossing]]
 scheme = "other"
@@ -123,7 +123,7 @@ reason = "trst_n clears the TAP's own flip-flops asynchronously, as IEEE 1149.1 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "the core reset pin reaches only the two-stage reset synchronizer while scan_mode is 0; its scan-mode bypass is the instantiated AO22 in reset_sync"
+reason = "the core reset pin reaches only the three flip-flops of the reset synchronizer while scan_mode is 0; its scan-mode bypasses are the instantiated AO22 cells in reset_sync"
 
 # Outline at RTL freeze: the die's bounding box of 204.66 um by 204.66 um
 # that 53% starting utilization of the L core gave (the L itself is
