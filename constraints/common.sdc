@@ -53,7 +53,7 @@ set_input_delay {*}$outside -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$outside -max 8000 [get_ports tdo]
 set_output_delay {*}$outside -min 0 [get_ports tdo]
 
-# The core reset pin is asynchronous and feeds only the two-stage reset
+# The core reset pin is asynchronous and feeds only the three-flip-flop reset
 # synchronizer (and the reset bypass in scan mode), so it is bounded to one
 # core period and has no hold check.
 set core_period [get_property [get_clocks clk] period]

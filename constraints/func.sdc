@@ -13,11 +13,9 @@ set_clock_uncertainty -hold 10 [get_clocks {clk hclk tck}]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# BIST select is low in this mode. It is the flip-flop u_mbist/bist_sel_q,
-# named u_mbist.bist_sel_q$ and a suffix for its kind of register in the
-# netlist (u_mbist.bist_sel_q$_SDFFE_PP0P_ now), which the pattern leaves
-# open. Its only output is QN, so QN is held at 1.
-set_case_analysis 1 [get_pins {u_mbist.bist_sel_q$*/QN}]
+# BIST select is not held here. It switches in functional operation when
+# MBIST_RUN is loaded or dropped, so its paths to the datapath resets, the
+# port flags and the collars' selects are timed at speed in this mode.
 
 source constraints/common.sdc
 source constraints/fabric.sdc

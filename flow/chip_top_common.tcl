@@ -37,8 +37,7 @@ proc chip_flat_name {name} {
 # The top's constraints, for a mode (func or shift) and a side: "view"
 # times the block by its view, whose arcs hold the block's derates already,
 # so the block is not derated again; "flat" times the block's own netlist,
-# which takes the block's derates and, in func, its BIST select held as in
-# its functional constraints. Clocks, uncertainty and the exceptions between
+# which takes the block's derates. Clocks, uncertainty and the exceptions between
 # clocks are the block's own for the mode. In func, scan is off; in shift,
 # scan_mode is held and scan_en is free, as the shift view was written.
 proc chip_write_sdc {path mode side} {
@@ -60,9 +59,6 @@ set_max_delay -ignore_clock_latency 1111 -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]}
-        if {$side eq "flat"} {
-            puts $file {set_case_analysis 1 [get_pins {u_block/u_mbist.bist_sel_q$*/QN}]}
-        }
     } elseif {$mode eq "shift"} {
         puts $file {create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
