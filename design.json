@@ -87,7 +87,10 @@
       "+test=malformed",
       "+test=ahb_regs",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_mem_s1b2"
+      "+test=bist_fault +sram_fault=u_mem_s1b2",
+      "+test=ahb_snapshot_cut",
+      "+test=ahb_snapshot_core",
+      "+test=reset_enable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -125,6 +125,7 @@ module musanze_enc_tb;
     int cycle;
     int progress_cycle;
     string stage;
+    int error_limit;
 
     // clocks
     real clk_period_ns;
@@ -179,7 +180,7 @@ module musanze_enc_tb;
         end
         errors++;
         $display("ERROR at %0.3f ns: %s", $realtime, text);
-        if (errors >= MAX_ERRORS) begin
+        if (errors >= error_limit) begin
             finished = 1'b1;
             $display("BENCH FAIL: %0d errors in %s", errors, test_name);
             $finish;
@@ -503,6 +504,116 @@ module musanze_enc_tb;
         input_busy = 1'b0;
     endtask
 
+    // Malformed-tile stream of the counter runs
+    // Every beat carries tlast, so each beat taken after a frame start is a one-beat tile that
+    // ERROR_COUNT counts, one a clk cycle. After a core reset the stream presents tuser until a
+    // beat is taken again.
+    localparam int STREAM_HISTORY = 4096;
+    bit error_stream;
+    bit stream_synced;
+    bit stream_in_reset;
+    bit stream_wants_tuser;
+    int stream_errors;
+    int stream_errors_at [STREAM_HISTORY];
+    bit rst_low_at [STREAM_HISTORY];
+
+    // At each clk edge: the tiles that the port has delivered to ERROR_COUNT so far. The count
+    // goes on while rst_n is low, since beats taken before the core takes the reset may still
+    // be counted, and starts again from 0 at the release.
+    function automatic void error_stream_step();
+        rst_low_at[cycle % STREAM_HISTORY] = rst_n !== 1'b1;
+        if (rst_n !== 1'b1) begin
+            stream_in_reset = 1'b1;
+            stream_wants_tuser = 1'b1;
+        end else if (stream_in_reset) begin
+            stream_in_reset = 1'b0;
+            stream_synced = 1'b0;
+            stream_errors = 0;
+        end
+        if (error_stream && s_axis_pix_tvalid === 1'b1 && s_axis_pix_tready === 1'b1 && s_axis_pix_tlast === 1'b1
+            && (stream_synced || s_axis_pix_tuser === 1'b1)) begin
+            stream_errors++;
+            stream_synced = 1'b1;
+            if (rst_n === 1'b1 && s_axis_pix_tuser === 1'b1) begin
+                stream_wants_tuser = 1'b0;
+            end
+        end
+        stream_errors_at[cycle % STREAM_HISTORY] = stream_errors;
+    endfunction
+
+    task automatic drive_error_stream();
+        input_busy = 1'b1;
+        while (error_stream) begin
+            #(DRIVE_DELAY_NS);
+            s_axis_pix_tvalid = 1'b1;
+            s_axis_pix_tdata = {next_random(INPUT_STREAM), next_random(INPUT_STREAM)};
+            s_axis_pix_tlast = 1'b1;
+            s_axis_pix_tuser = stream_wants_tuser;
+            @(posedge clk);
+            note_progress();
+        end
+        #(DRIVE_DELAY_NS);
+        drive_input_idle();
+        input_busy = 1'b0;
+    endtask
+
+    // ERROR_COUNT moves one to three clk cycles after the beat that it counts, so after edge c
+    // it holds a value from the counts at edges c - 3 to c - 1.
+    function automatic void count_bounds(input int c, output longint low, output longint high);
+        low = stream_errors_at[(c - 1) % STREAM_HISTORY];
+        high = low;
+        for (int k = 2; k <= 3; k++) begin
+            low = stream_errors_at[(c - k) % STREAM_HISTORY] < low ? stream_errors_at[(c - k) % STREAM_HISTORY] : low;
+            high = stream_errors_at[(c - k) % STREAM_HISTORY] > high ? stream_errors_at[(c - k) % STREAM_HISTORY] : high;
+        end
+    endfunction
+
+    function automatic longint stream_low(input int c);
+        longint low;
+        longint high;
+        count_bounds(c, low, high);
+        return low;
+    endfunction
+
+    function automatic longint stream_high(input int c);
+        longint low;
+        longint high;
+        count_bounds(c, low, high);
+        return high;
+    endfunction
+
+    // whether ERROR_COUNT held value at some time from clk edge first to clk edge last
+    function automatic bit error_count_held(input longint value, input int first, input int last);
+        for (int c = first; c <= last; c++) begin
+            longint low;
+            longint high;
+            count_bounds(c, low, high);
+            if (value >= low && value <= high) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // whether rst_n was low at any clk edge from first to last
+    function automatic bit rst_low_between(input int first, input int last);
+        for (int c = first; c <= last; c++) begin
+            if (rst_low_at[c % STREAM_HISTORY]) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic bit rst_low_throughout(input int first, input int last);
+        for (int c = first; c <= last; c++) begin
+            if (!rst_low_at[c % STREAM_HISTORY]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
     // coded output backpressure
     bit output_stalls;
     bit output_hold;
@@ -650,6 +761,7 @@ module musanze_enc_tb;
         forever begin
             @(posedge clk);
             cycle++;
+            error_stream_step();
             if (rst_n === 1'b0) begin
                 rst_low_edges++;
             end else begin
@@ -772,6 +884,8 @@ module musanze_enc_tb;
     logic [31:0] xfer_wdata [16];
     logic [31:0] xfer_rdata [16];
     int          xfer_waits [16];
+    int          xfer_address_cycle [16];
+    int          xfer_end_cycle [16];
     int          first_address_waits;
 
     // Between transfers the bus carries idle cycles and transfers to other slaves, which must be ignored.
@@ -826,6 +940,12 @@ module musanze_enc_tb;
             end
             if (waits >= AHB_WAIT_LIMIT) begin
                 report_error($sformatf("ahb_hreadyout low for %0d cycles in transfer %0d at %h", waits, i == 0 ? 0 : i - 1, xfer_addr[i == 0 ? 0 : i - 1]));
+            end
+            if (i < count) begin
+                xfer_address_cycle[i] = cycle;
+            end
+            if (i > 0) begin
+                xfer_end_cycle[i - 1] = cycle;
             end
             if (i == 0) begin
                 first_address_waits = waits;
@@ -3594,6 +3714,338 @@ module musanze_enc_tb;
         check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS");
     endtask
 
+    // Counter reads across resets, with ERROR_COUNT moving
+    localparam int CUT_TRIES = 400;
+    localparam int CORE_TRIES = 300;
+    // The spans in clk cycles by which a reset can still explain a counter read of 0: STATUS
+    // bit 0 follows the core through a two-stage synchronizer on hclk and may stay low until an
+    // interrupted read has ended, and a read that began while STATUS was high ends with 0 only
+    // if the core reset came within a few hclk cycles of its address phase.
+    localparam int STATUS_LAG = 40;
+    localparam int RESET_REACH = 12;
+    localparam int CORE_IN_RESET = 14;
+
+    task automatic start_error_stream();
+        error_stream = 1'b1;
+        @(posedge clk);
+        fork
+            drive_error_stream();
+        join_none
+        repeat (100) @(posedge clk);
+    endtask
+
+    task automatic stop_error_stream();
+        error_stream = 1'b0;
+        wait (!input_busy);
+    endtask
+
+    task automatic run_ahb_snapshot_cut();
+        int stale;
+        stale = 0;
+        stage = "counter reads across fabric resets";
+        start_error_stream();
+        for (int try_index = 0; try_index < CUT_TRIES && !finished; try_index++) begin
+            int delay;
+            int hold;
+            int gap;
+            int cut_cycle;
+            bit in_flight;
+            logic [31:0] value;
+            delay = draw(2);
+            hold = 1 + draw(2);
+            gap = draw(2);
+            repeat (4 + draw(8)) begin
+                @(posedge hclk);
+            end
+
+            // read of ERROR_COUNT, then the fabric reset with it in flight
+            ahb_busy = 1'b1;
+            next_hclk_cycle();
+            ahb_hsel = 1'b1;
+            ahb_htrans = 2'b10;
+            ahb_haddr = ADDR_ERROR_COUNT;
+            ahb_hwrite = 1'b0;
+            ahb_hsize = SIZE_WORD;
+            next_hclk_cycle();
+            cut_cycle = cycle;
+            ahb_hsel = 1'b0;
+            ahb_htrans = 2'b00;
+            repeat (delay) begin
+                next_hclk_cycle();
+            end
+            in_flight = ahb_hreadyout === 1'b0;
+            ahb_hresetn = 1'b0;
+            repeat (hold) begin
+                next_hclk_cycle();
+            end
+            ahb_hresetn = 1'b1;
+
+            // second read in the first cycle after the release, or one idle cycle later
+            queue_transfer(0, ADDR_ERROR_COUNT, 1'b0, SIZE_WORD, '0);
+            ahb_run(1, gap == 0);
+            value = xfer_rdata[0];
+            if (!in_flight) begin
+                report_error($sformatf("try %0d: ERROR_COUNT read answered before the fabric reset %0d cycles after its address phase", try_index, delay));
+            end
+            if (first_address_waits != 0) begin
+                report_error($sformatf("try %0d: read %0d cycles after the fabric reset waited %0d cycles for its address phase", try_index, gap, first_address_waits));
+            end
+            if ($isunknown(value) || !error_count_held(longint'(value), xfer_address_cycle[0], xfer_end_cycle[0])) begin
+                stale++;
+                report_error($sformatf("try %0d: ERROR_COUNT reads %0d after %0d wait states, %0d idle cycles after a fabric reset of %0d hclk cycles that came %0d cycles after a cut read; it held %0d to %0d from the address phase to the end, and %0d at the cut read's address phase",
+                    try_index, value, xfer_waits[0], gap, hold, delay, stream_low(xfer_address_cycle[0]), stream_high(xfer_end_cycle[0]),
+                    stream_errors_at[cut_cycle % STREAM_HISTORY]));
+            end
+        end
+        stop_error_stream();
+        $display("FIGURE snapshot_cut_stale_reads %0d", stale);
+        $display("%0d tries, %0d stale reads", CUT_TRIES, stale);
+        check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after the fabric resets");
+    endtask
+
+    // Judges one read of ahb_run's list against the stream and the resets around it.
+    function automatic bit judge_read_across_core_reset(input int i, input int try_index, input int fall_cycle);
+        logic [31:0] value;
+        int first;
+        int last;
+        int waits;
+        bit reset_near;
+        string name;
+        string where;
+        value = xfer_rdata[i];
+        first = xfer_address_cycle[i];
+        last = xfer_end_cycle[i];
+        waits = xfer_waits[i];
+        where = $sformatf("try %0d: read from clk edge %0d to %0d counted from the fall of rst_n, %0d wait states:", try_index,
+            first - fall_cycle, last - fall_cycle, waits);
+        if (xfer_addr[i] == ADDR_STATUS) begin
+            if ($isunknown(value[1:0]) || value[1] !== 1'b0) begin
+                report_error($sformatf("%s STATUS reads %h", where, value));
+                return 1'b0;
+            end
+            if (value[0] !== 1'b1 && !rst_low_between(first - STATUS_LAG, last)) begin
+                report_error($sformatf("%s STATUS reads %h with the core out of reset", where, value));
+                return 1'b0;
+            end
+            if (value[0] !== 1'b0 && rst_low_throughout(first - CORE_IN_RESET, first)) begin
+                report_error($sformatf("%s STATUS reads %h with the core in reset", where, value));
+                return 1'b0;
+            end
+            return 1'b1;
+        end
+
+        name = counter_name(xfer_addr[i]);
+        if ($isunknown(value)) begin
+            report_error($sformatf("%s %s reads %h", where, name, value));
+            return 1'b0;
+        end
+        if (waits == 0 && value != 32'd0) begin
+            report_error($sformatf("%s %s reads %0d with no wait state", where, name, value));
+            return 1'b0;
+        end
+        if (waits == 0) begin
+            if (!rst_low_between(first - STATUS_LAG, last)) begin
+                report_error($sformatf("%s %s reads 0 at once with the core out of reset", where, name));
+                return 1'b0;
+            end
+            return 1'b1;
+        end
+        if (rst_low_throughout(first - CORE_IN_RESET, last)) begin
+            report_error($sformatf("%s %s took wait states with the core in reset", where, name));
+            return 1'b0;
+        end
+        reset_near = rst_low_between(first - RESET_REACH, last);
+        if (xfer_addr[i] != ADDR_ERROR_COUNT) begin
+            // no tile is coded in this run
+            if (value != 32'd0) begin
+                report_error($sformatf("%s %s reads %0d, expected 0", where, name, value));
+                return 1'b0;
+            end
+            return 1'b1;
+        end
+        if ((value == 32'd0 && reset_near) || error_count_held(longint'(value), first, last)) begin
+            return 1'b1;
+        end
+        report_error($sformatf("%s ERROR_COUNT reads %0d, it held %0d to %0d%s", where, value, stream_low(first), stream_high(last),
+            reset_near ? ", or 0 in the core reset" : ""));
+        return 1'b0;
+    endfunction
+
+    task automatic run_ahb_snapshot_core();
+        int bad_reads;
+        int counter_reads;
+        bad_reads = 0;
+        counter_reads = 0;
+        stage = "counter reads across core resets";
+        start_error_stream();
+        for (int try_index = 0; try_index < CORE_TRIES && !finished; try_index++) begin
+            int hold;
+            int delay;
+            int fall_cycle;
+            int rise_cycle;
+            int reads_after;
+            bit reset_done;
+            case (draw(4))
+                0, 1: hold = 3 + draw(4);
+                2: hold = 3 + draw(10);
+                default: hold = 3 + draw(78);
+            endcase
+            delay = draw(40);
+            reset_done = 1'b0;
+            fall_cycle = cycle + 1000;
+            rise_cycle = cycle + 1000;
+
+            // core reset somewhere among the first reads
+            fork
+                begin
+                    real assert_offset;
+                    real release_offset;
+                    repeat (delay) begin
+                        @(posedge clk);
+                    end
+                    assert_offset = draw_offset_ns();
+                    #(assert_offset);
+                    rst_n = 1'b0;
+                    fall_cycle = cycle;
+                    while (cycle - fall_cycle < hold) begin
+                        @(posedge clk);
+                    end
+                    // A three-cycle reset is released no earlier in its cycle than it was asserted.
+                    release_offset = draw_offset_ns();
+                    if (hold == 3 && release_offset < assert_offset) begin
+                        release_offset = assert_offset;
+                    end
+                    #(release_offset);
+                    rst_n = 1'b1;
+                    rise_cycle = cycle;
+                    reset_done = 1'b1;
+                end
+            join_none
+
+            // back-to-back counter reads, a STATUS read after some, until several follow the release
+            reads_after = 0;
+            while (!finished && (!reset_done || reads_after < 8)) begin
+                int count;
+                count = 0;
+                while (count < 12) begin
+                    queue_transfer(count, draw(5) < 3 ? ADDR_ERROR_COUNT : draw_counter(), 1'b0, SIZE_WORD, '0);
+                    count++;
+                    if (draw(3) == 0) begin
+                        queue_transfer(count, ADDR_STATUS, 1'b0, SIZE_WORD, '0);
+                        count++;
+                    end
+                end
+                ahb_run(count, 1'b0);
+                for (int i = 0; i < count; i++) begin
+                    if (xfer_addr[i] != ADDR_STATUS) begin
+                        counter_reads++;
+                        if (xfer_address_cycle[i] > rise_cycle) begin
+                            reads_after++;
+                        end
+                    end
+                    if (!judge_read_across_core_reset(i, try_index, fall_cycle)) begin
+                        bad_reads++;
+                    end
+                end
+            end
+            $display("try %0d: core reset of %0d clk cycles, %0d reads after the release", try_index, hold, reads_after);
+            repeat (draw(20)) begin
+                @(posedge hclk);
+            end
+        end
+        stop_error_stream();
+        $display("FIGURE snapshot_core_bad_reads %0d", bad_reads);
+        $display("%0d tries, %0d counter reads, %0d judged wrong", CORE_TRIES, counter_reads, bad_reads);
+    endtask
+
+    // CTRL.ENABLE at 0 must hold the input through core resets, since AHB registers keep their values.
+    task automatic run_reset_enable();
+        int malformed;
+        int coded;
+        int write_cycle;
+        judge_span(0, 1024, malformed, coded);
+        if (coded != 1 || malformed != 0) begin
+            stop_on_error("the first 1024 beats of the case are not one well-formed tile");
+        end
+
+        stage = "input held by ENABLE";
+        ahb_write(ADDR_CTRL, 32'h0, SIZE_WORD);
+        check_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing 0");
+        expect_tiles(0, 1);
+        repeat (8) begin
+            @(posedge clk);
+        end
+        fork
+            send_beats(0, 1024);
+        join_none
+
+        for (int try_index = 0; try_index < 8 && !finished; try_index++) begin
+            int hold;
+            int fall_cycle;
+            int rise_cycle;
+            int first_taken;
+            real assert_offset;
+            real release_offset;
+            hold = try_index < 2 ? 3 + 9 * try_index : 3 + draw(10);
+            first_taken = -1;
+            repeat (200 + draw(100)) begin
+                @(posedge clk);
+                note_progress();
+            end
+            if (beats_taken != 0) begin
+                stop_on_error($sformatf("try %0d: %0d beats taken with CTRL.ENABLE at 0 before the core reset", try_index, beats_taken));
+            end
+
+            assert_offset = draw_offset_ns();
+            @(posedge clk);
+            #(assert_offset);
+            rst_n = 1'b0;
+            fall_cycle = cycle;
+            while (cycle - fall_cycle < hold) begin
+                @(posedge clk);
+            end
+            release_offset = draw_offset_ns();
+            if (hold == 3 && release_offset < assert_offset) begin
+                release_offset = assert_offset;
+            end
+            #(release_offset);
+            rst_n = 1'b1;
+            rise_cycle = cycle;
+
+            repeat (300) begin
+                @(posedge clk);
+                note_progress();
+                if (first_taken < 0 && beats_taken != 0) begin
+                    first_taken = cycle - rise_cycle;
+                end
+            end
+            check_register(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a core reset");
+            check_register(ADDR_STATUS, 32'h1, 32'h3, "STATUS after a core reset");
+            // Once the held beat has gone in, later tries would test nothing.
+            if (beats_taken != 0) begin
+                stop_on_error($sformatf("try %0d: %0d beats taken with CTRL.ENABLE at 0 after a core reset of %0d clk cycles, the first by clk edge %0d after the release",
+                    try_index, beats_taken, hold, first_taken));
+            end
+            $display("try %0d: core reset of %0d clk cycles, no beat taken", try_index, hold);
+        end
+
+        // The held beat must go in once ENABLE is 1, and the tile with it.
+        stage = "input enabled";
+        ahb_write(ADDR_CTRL, 32'h1, SIZE_WORD);
+        write_cycle = cycle;
+        while (beats_taken == 0 && cycle - write_cycle < 100) begin
+            @(posedge clk);
+        end
+        if (beats_taken == 0) begin
+            report_error("beat 0 not taken within 100 clk cycles of writing CTRL.ENABLE to 1");
+        end
+        wait_output_done();
+        if (beats_taken != 1024 || tiles_out != 1) begin
+            report_error($sformatf("%0d beats taken and %0d tiles out, expected 1024 and 1", beats_taken, tiles_out));
+        end
+        check_counters(1, bins_of_tiles(0, 0), 0);
+    endtask
+
     // bench state at time 0
     function automatic void clear_bench_state();
         rst_n = 1'b0;
@@ -3625,12 +4077,18 @@ module musanze_enc_tb;
         bist_last_open_edge = 0;
         bist_traffic = "";
         chunks_unchecked = 1'b0;
+        error_stream = 1'b0;
+        stream_synced = 1'b0;
+        stream_in_reset = 1'b0;
+        stream_wants_tuser = 1'b1;
+        stream_errors = 0;
         scan_en = 1'b0;
         scan_mode = 1'b0;
         scan_in = '0;
         test_name = "";
         case_name = "";
         errors = 0;
+        error_limit = MAX_ERRORS;
         finished = 1'b0;
         cycle = 0;
         progress_cycle = 0;
@@ -3692,15 +4150,17 @@ module musanze_enc_tb;
         end
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
+        // +max_errors lifts the stop at MAX_ERRORS, so that a failing run counts all of its errors
+        void'($value$plusargs("max_errors=%d", error_limit));
         case (test_name)
             "workload": load_case("workload");
             "ctxdist": load_case("ctxdist");
             "edges": load_case("edges");
             "malformed": load_case("malformed");
-            "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist": load_case("short");
+            "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist", "reset_enable": load_case("short");
             "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap", "random_bist", "random_reset_pair",
                 "random_bist_in_reset", "random_bist_more": load_case("random");
-            "bist_fault": case_name = "none";
+            "bist_fault", "ahb_snapshot_cut", "ahb_snapshot_core": case_name = "none";
             default: stop_on_error($sformatf("unknown test '%s'", test_name));
         endcase
         if (test_name == "stalls" || test_name == "random_stalls") begin
@@ -3764,6 +4224,9 @@ module musanze_enc_tb;
             "ahb_regs": run_ahb_regs();
             "bist": run_bist(1'b0);
             "bist_fault": run_bist(1'b1);
+            "ahb_snapshot_cut": run_ahb_snapshot_cut();
+            "ahb_snapshot_core": run_ahb_snapshot_core();
+            "reset_enable": run_reset_enable();
             default: ;
         endcase
 
