@@ -87,7 +87,10 @@
       "+test=malformed",
       "+test=ahb_regs",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_mem_s1b2"
+      "+test=bist_fault +sram_fault=u_mem_s1b2",
+      "+test=reset_frame_start",
+      "+test=bist_frame_start",
+      "+test=bist_status_reset +sram_fault=u_mem_s0b1"
     ]
   },
   "spec": "doc/plan.rst",

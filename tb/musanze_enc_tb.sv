@@ -552,6 +552,7 @@ module musanze_enc_tb;
     logic [63:0] stalled_data;
     logic stalled_last;
     int tile_done_cycle [MAX_TILES];
+    logic first_chunk_frame [MAX_TILES][8];
     int release_cycle;
     int last_tlast_cycle;
     int reset_in_beats;
@@ -582,6 +583,11 @@ module musanze_enc_tb;
         for (int lane = 0; lane < 8; lane++) begin
             lane_seen[lane] = 0;
         end
+        for (int t = first; t < last && t < MAX_TILES; t++) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                first_chunk_frame[t][lane] = 1'bx;
+            end
+        end
     endfunction
 
     function automatic string where_chunk_is(input logic [255:0] chunk);
@@ -609,6 +615,9 @@ module musanze_enc_tb;
             return;
         end
         index = lane_first[out_tile][lane] + lane_seen[lane];
+        if (lane_seen[lane] == 0) begin
+            first_chunk_frame[out_tile][lane] = chunk[3];
+        end
         if (chunk !== chunk_mem[index][255:0]) begin
             report_error($sformatf("tile %0d lane %0d chunk %0d differs:\n  expected %h\n  seen     %h\n  %s",
                 out_tile, lane, lane_seen[lane], chunk_mem[index][255:0], chunk, where_chunk_is(chunk)));
@@ -1510,24 +1519,33 @@ module musanze_enc_tb;
         closing_counts(0, case_errors);
     endtask
 
-    task automatic run_bist(input bit with_fault);
-        logic [12:0] status;
-        logic [11:0] expected_fails;
+    // fail bit of the tile-buffer macro that +sram_fault names
+    function automatic logic [11:0] tile_buffer_fault();
+        logic [11:0] fails;
         string fault;
         int slot;
         int bank;
+        fails = '0;
+        fault = "";
+        void'($value$plusargs("sram_fault=%s", fault));
+        slot = -1;
+        bank = -1;
+        if ($sscanf(fault, "u_mem_s%db%d", slot, bank) != 2 || slot < 0 || slot > 1 || bank < 0 || bank > 3) begin
+            stop_on_error($sformatf("+sram_fault=%s names no tile-buffer macro", fault));
+            return fails;
+        end
+        fails[4 * slot + bank] = 1'b1;
+        return fails;
+    endfunction
+
+    task automatic run_bist(input bit with_fault);
+        logic [12:0] status;
+        logic [11:0] expected_fails;
         int start_cycle;
         int done_cycle;
         expected_fails = '0;
         if (with_fault) begin
-            fault = "";
-            void'($value$plusargs("sram_fault=%s", fault));
-            slot = -1;
-            bank = -1;
-            if ($sscanf(fault, "u_mem_s%db%d", slot, bank) != 2 || slot < 0 || slot > 1 || bank < 0 || bank > 3) begin
-                stop_on_error($sformatf("+sram_fault=%s names no tile-buffer macro", fault));
-            end
-            expected_fails[4 * slot + bank] = 1'b1;
+            expected_fails = tile_buffer_fault();
         end
 
         stage = "test access before BIST";
@@ -1580,6 +1598,282 @@ module musanze_enc_tb;
         if (!with_fault) begin
             run_stream();
             closing_counts(0, case_errors);
+        end
+    endtask
+
+    // Frame start after a core reset or BIST. Frame 1 of the case is sent again without its tuser,
+    // behind a short tile that carries the tuser and is cut by tlast. That tile is discarded, so
+    // frame 1's first tile is the first one coded after the restart and must start a frame.
+
+    // Writes the restart from beat base on and returns the index past its last beat.
+    function automatic int place_restart(input int base, input int cut_beats, input int frame_beat);
+        int index;
+        index = base;
+        for (int i = 0; i < cut_beats; i++) begin
+            beat_mem[index] = {2'b00, 1'(i == 0), 1'(i == cut_beats - 1), beat_mem[i][63:0]};
+            index++;
+        end
+        for (int i = frame_beat; i < n_beats; i++) begin
+            beat_mem[index] = {3'b000, beat_mem[i][64:0]};
+            index++;
+        end
+        return index;
+    endfunction
+
+    function automatic void check_frame_flags(input int tile, input string after);
+        string lanes;
+        lanes = "";
+        for (int lane = 0; lane < MODEL_LANES; lane++) begin
+            if (first_chunk_frame[tile][lane] !== 1'b1) begin
+                lanes = {lanes, $sformatf(" %0d (%b)", lane, first_chunk_frame[tile][lane])};
+            end
+        end
+        if (lanes.len() > 0) begin
+            report_error($sformatf("first tile coded after %s: no frame-start flag on the first chunk of lane%s", after, lanes));
+        end
+    endfunction
+
+    task automatic cut_by_core_reset(input int hold, output string cut);
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b0;
+        repeat (hold) begin
+            @(posedge clk);
+        end
+        #0.4;
+        rst_n = 1'b1;
+        release_cycle = cycle + 1;
+        cut = $sformatf("a core reset of %0d clk cycles", hold);
+    endtask
+
+    // A negative length lets the run finish, polled to done, before BYPASS ends it.
+    task automatic cut_by_bist(input int length, output string cut);
+        int done_cycle;
+        tap_load_ir(IR_MBIST_RUN);
+        if (length < 0) begin
+            poll_bist_done(bist_start_cycle, done_cycle);
+        end else begin
+            while (cycle - bist_start_cycle < length) begin
+                @(posedge clk);
+            end
+        end
+        tap_load_ir(IR_BYPASS);
+        cut = $sformatf("BIST ended by BYPASS %0d clk cycles after MBIST_RUN%s", bist_end_cycle - bist_start_cycle,
+            length < 0 ? ", after done" : ", before done");
+    endtask
+
+    task automatic run_frame_start(input bit by_bist);
+        int frame_beat;
+        int frame_tile;
+        int frame_tiles;
+        int malformed;
+        int coded;
+        int base;
+        int last;
+        int hold;
+        int bist_length;
+        int cut_beats;
+        longint tiles_total;
+        longint bins_total;
+        longint errors_total;
+        string cut;
+
+        frame_beat = frame_start_beat(1);
+        frame_tile = frame_start_tile(1);
+        frame_tiles = n_tiles - frame_tile;
+        judge_span(frame_beat, n_beats, malformed, coded);
+        if (frame_tile < 1 || frame_beat != 1024 * frame_tile || frame_tiles < 2 || coded != frame_tiles || malformed != 0) begin
+            stop_on_error("the case needs a second frame of complete tiles that runs to its end");
+        end
+        base = n_beats;
+        if (base + 500 + n_beats - frame_beat > MAX_BEATS) begin
+            stop_on_error("the restart beats do not fit in the bench");
+        end
+        if (by_bist) begin
+            bist_tracking = 1'b1;
+            tap_reset_by_tms();
+            check_idcode("after reset");
+        end
+
+        // frame 0, every chunk taken, both ports idle
+        stage = "sending frame 0";
+        expect_tiles(0, frame_tile);
+        @(posedge clk);
+        fork
+            send_beats(0, frame_beat);
+        join_none
+        wait_output_done();
+        tiles_total = frame_tile;
+        bins_total = bins_of_tiles(0, frame_tile - 1);
+        errors_total = 0;
+
+        for (int round = 0; round < 3; round++) begin
+            case (round)
+                0: begin
+                    hold = 3;
+                    bist_length = -1;
+                    cut_beats = 1;
+                end
+                1: begin
+                    hold = 10;
+                    bist_length = 300;
+                    cut_beats = 500;
+                end
+                default: begin
+                    hold = 6;
+                    bist_length = 2500;
+                    cut_beats = 2;
+                end
+            endcase
+            last = place_restart(base, cut_beats, frame_beat);
+
+            // The restart is presented at once and waits for tready.
+            stage = "cutting the stream";
+            if (by_bist) begin
+                cut_by_bist(bist_length, cut);
+            end else begin
+                cut_by_core_reset(hold, cut);
+            end
+            expect_tiles(frame_tile, n_tiles);
+            tiles_out = 0;
+            fork
+                send_beats(base, last);
+            join_none
+            $display("round %0d: %s, then a tile of %0d beats with tuser cut by tlast, and frame 1 without its tuser", round, cut, cut_beats);
+
+            wait_output_done();
+            check_frame_flags(frame_tile, cut);
+            if (tiles_out != frame_tiles) begin
+                report_error($sformatf("%0d tiles seen on the output after %s, expected %0d", tiles_out, cut, frame_tiles));
+            end
+
+            // BIST leaves the counters, the core reset clears them.
+            stage = "reading the counters";
+            if (by_bist) begin
+                tiles_total += frame_tiles;
+                bins_total += bins_of_tiles(frame_tile, n_tiles - 1);
+                errors_total++;
+            end else begin
+                tiles_total = frame_tiles;
+                bins_total = bins_of_tiles(frame_tile, n_tiles - 1);
+                errors_total = 1;
+            end
+            check_counters(int'(tiles_total), bins_total, int'(errors_total));
+        end
+    endtask
+
+    // MBIST_STATUS loaded after a finished run with a stuck macro, and the core reset placed at
+    // points around the Capture-DR edge. Every capture must give done 1 with the fault's fail
+    // bits or done 0 with none, and the next scan the cleared results.
+    function automatic string reset_point(input real lead_ns);
+        if (lead_ns < 0.0) begin
+            return $sformatf("%0.1f ns after the capture edge", -lead_ns);
+        end
+        return $sformatf("%0.1f ns before the capture edge", lead_ns);
+    endfunction
+
+    task automatic run_bist_status_reset();
+        logic [11:0] expected_fails;
+        logic [12:0] status;
+        logic [12:0] cleared;
+        logic bit_out;
+        int done_cycle;
+        int hold;
+        int full_reads;
+        real lead_ns;
+        real capture_ns;
+        real edge_ns;
+
+        expected_fails = tile_buffer_fault();
+        stage = "test access before BIST";
+        tap_reset_by_tms();
+        check_idcode("after reset");
+        full_reads = 0;
+
+        // lead of the reset's fall over the capture edge, in ns, and its length in clk cycles
+        for (int point = 0; point < 14; point++) begin
+            hold = 3;
+            case (point)
+                0: lead_ns = 60.0;
+                1: lead_ns = 45.0;
+                2: lead_ns = 30.0;
+                3: lead_ns = 20.0;
+                4: lead_ns = 15.0;
+                5: lead_ns = 10.0;
+                6: lead_ns = 5.0;
+                7: lead_ns = 2.0;
+                8: lead_ns = -5.0;
+                9: lead_ns = -25.0;
+                10: begin
+                    lead_ns = 20.0;
+                    hold = 6;
+                end
+                11: begin
+                    lead_ns = 30.0;
+                    hold = 10;
+                end
+                12: begin
+                    lead_ns = 20.0;
+                    hold = 10;
+                end
+                default: begin
+                    lead_ns = 10.0;
+                    hold = 10;
+                end
+            endcase
+
+            stage = "BIST";
+            tap_load_ir(IR_MBIST_RUN);
+            poll_bist_done(cycle, done_cycle);
+            tap_load_ir(IR_MBIST_STATUS);
+
+            // Four tck cycles in Run-Test/Idle first, so that a reset can lead the capture by up
+            // to about six cycles. The capture is the seventh rising edge from this falling one.
+            stage = "MBIST_STATUS across the core reset";
+            capture_ns = $realtime + TCK_PERIOD_NS / 2.0 + 6.0 * TCK_PERIOD_NS;
+            edge_ns = 0.0;
+            fork
+                begin
+                    repeat (4) begin
+                        tap_step(1'b0, 1'b0, bit_out);
+                    end
+                    read_bist_status(status);
+                end
+                begin
+                    #(capture_ns - lead_ns - $realtime);
+                    rst_n = 1'b0;
+                    #(real'(hold) * clk_period_ns);
+                    rst_n = 1'b1;
+                end
+                begin
+                    repeat (7) begin
+                        @(posedge tck);
+                    end
+                    edge_ns = $realtime;
+                end
+            join
+            if (edge_ns < capture_ns - 0.001 || edge_ns > capture_ns + 0.001) begin
+                stop_on_error($sformatf("the capture edge came at %0.3f ns, the bench placed it at %0.3f ns", edge_ns, capture_ns));
+            end
+
+            if (status === {expected_fails, 1'b1}) begin
+                full_reads++;
+            end else if (status !== 13'd0) begin
+                report_error($sformatf("MBIST_STATUS with rst_n low for %0d clk cycles from %s reads done %b with fail bits %03h, a pair the block never held (done 1 with %03h or done 0 with 000)",
+                    hold, reset_point(lead_ns), status[0], status[12:1], expected_fails));
+            end
+            if (lead_ns < 0.0 && status !== {expected_fails, 1'b1}) begin
+                report_error($sformatf("MBIST_STATUS with rst_n low from %s reads %b, expected the finished run's %b",
+                    reset_point(lead_ns), status, {expected_fails, 1'b1}));
+            end
+            read_bist_status(cleared);
+            if (cleared !== 13'd0) begin
+                report_error($sformatf("MBIST_STATUS in the scan after the core reset reads %b, expected 0 once the reset has cleared the results", cleared));
+            end
+            $display("rst_n low for %0d clk cycles from %s: MBIST_STATUS %b, then %b", hold, reset_point(lead_ns), status, cleared);
+        end
+        if (full_reads == 0) begin
+            report_error($sformatf("no capture read the finished run's done 1 with fail bits %03h", expected_fails));
         end
     endtask
 
@@ -3697,10 +3991,10 @@ module musanze_enc_tb;
             "ctxdist": load_case("ctxdist");
             "edges": load_case("edges");
             "malformed": load_case("malformed");
-            "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist": load_case("short");
+            "stalls", "reset_core", "reset_ahb", "reset_tap", "ahb_regs", "bist", "reset_frame_start", "bist_frame_start": load_case("short");
             "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap", "random_bist", "random_reset_pair",
                 "random_bist_in_reset", "random_bist_more": load_case("random");
-            "bist_fault": case_name = "none";
+            "bist_fault", "bist_status_reset": case_name = "none";
             default: stop_on_error($sformatf("unknown test '%s'", test_name));
         endcase
         if (test_name == "stalls" || test_name == "random_stalls") begin
@@ -3764,6 +4058,9 @@ module musanze_enc_tb;
             "ahb_regs": run_ahb_regs();
             "bist": run_bist(1'b0);
             "bist_fault": run_bist(1'b1);
+            "reset_frame_start": run_frame_start(1'b0);
+            "bist_frame_start": run_frame_start(1'b1);
+            "bist_status_reset": run_bist_status_reset();
             default: ;
         endcase
 
