@@ -2,9 +2,10 @@
 // ID, CONFIG, CTRL and STATUS answer with no wait state. A counter read
 // holds hreadyout low while a four-phase request and acknowledge takes a
 // snapshot of all three counters on clk, then returns the selected one.
-// Neither reset ever drops the request or the acknowledge out of turn, so
-// an acknowledge always belongs to the request that is up, and a read
-// completes only on the answer to a request that it raised itself.
+// The handshake moves only in turn, so an acknowledge always belongs to the
+// request that is up, and a read completes only on the answer to a request
+// that it raised itself. The fabric reset alone drops a request out of turn,
+// and the next request then waits until clk has seen a fence of its own.
 module ahb_cfg #(
     parameter int LANES = 4
 ) (
@@ -57,6 +58,9 @@ module ahb_cfg #(
     logic        req_q;
     logic        own_q;
     logic        req_start;
+    logic        fence_q;
+    logic        drain_q;
+    logic        fence_ack_synced;
     logic [1:0]  counter_sel_q;
     logic [31:0] rdata_q;
 
@@ -65,6 +69,8 @@ module ahb_cfg #(
     logic        ack_synced;
 
     logic        req_synced;
+    logic        fence_synced;
+    logic        fence_ack_q;
     logic        core_up_q;
     logic        ack_q;
     logic        snapshot_load;
@@ -123,12 +129,11 @@ module ahb_cfg #(
     end
 
     // reads
-    // A counter read raises the request only when the handshake is idle.
-    // The fabric reset abandons the read but not its request, which runs
-    // to its end on its own, and the next read waits for it. A read that
-    // sees the core in reset before it raises a request completes at once
-    // with 0.
-    assign req_start = !hrst && !req_q && !ack_synced && core_up_synced && !ahb_hwrite
+    // A counter read raises the request only when the handshake is idle and
+    // no fence is pending. A read that sees the core in reset before it
+    // raises a request completes at once with 0. Once raised, a request is
+    // answered even in the core reset, with a snapshot of 0.
+    assign req_start = !hrst && !drain_q && !req_q && !ack_synced && core_up_synced && !ahb_hwrite
         && (hreadyout_q ? (taken && counter_word) : !own_q);
 
     always_ff @(posedge hclk) begin
@@ -162,10 +167,34 @@ module ahb_cfg #(
     end
 
     // counter request
-    // The request has no reset. It falls whenever the acknowledge is high,
-    // and the core reset raises the acknowledge, so it starts low.
+    // The request falls only once the acknowledge is high, but for the
+    // fabric reset, which may cut it at any point.
     always_ff @(posedge hclk) begin
-        req_q <= !ack_synced && (req_q || req_start);
+        if (hrst) begin
+            req_q <= 1'b0;
+        end else begin
+            req_q <= !ack_synced && (req_q || req_start);
+        end
+    end
+
+    // fence after the fabric reset
+    // The fabric reset raises the fence, and clk holds its acknowledge low
+    // and answers nothing while it sees it. The fence falls when clk has
+    // seen it, and requests wait (drain_q) until clk has seen it fall too.
+    // An acknowledge of a request that the reset cut is thereby gone before
+    // the next request rises, whatever the reset's length.
+    always_ff @(posedge hclk) begin
+        if (hrst) begin
+            fence_q <= 1'b1;
+            drain_q <= 1'b1;
+        end else begin
+            if (fence_ack_synced) begin
+                fence_q <= 1'b0;
+            end
+            if (!fence_q && !fence_ack_synced) begin
+                drain_q <= 1'b0;
+            end
+        end
     end
 
     assign ahb_hreadyout = hreadyout_q;
@@ -189,13 +218,13 @@ module ahb_cfg #(
     );
 
     sync_2ff #(
-        .WIDTH       (1),
+        .WIDTH       (2),
         .RESET_VALUE (1'b0)
     ) u_ack_sync (
         .clk (hclk),
         .rst (1'b0),
-        .d   (ack_q),
-        .q   (ack_synced)
+        .d   ({fence_ack_q, ack_q}),
+        .q   ({fence_ack_synced, ack_synced})
     );
 
     // CTRL.ENABLE to clk
@@ -213,13 +242,13 @@ module ahb_cfg #(
 
     // request to clk
     sync_2ff #(
-        .WIDTH       (1),
+        .WIDTH       (2),
         .RESET_VALUE (1'b0)
     ) u_req_sync (
         .clk (clk),
         .rst (1'b0),
-        .d   (req_q),
-        .q   (req_synced)
+        .d   ({fence_q, req_q}),
+        .q   ({fence_synced, req_synced})
     );
 
     // event counters for tiles, bins and errors
@@ -252,35 +281,33 @@ module ahb_cfg #(
     end
 
     // core state and acknowledge
-    // The core reset raises the acknowledge with a snapshot of 0, which
-    // answers a request that the reset meets. An acknowledge that is
-    // already high keeps its snapshot. Either way the acknowledge falls
-    // only after the request has fallen.
-    // A snapshot waits while the upper half of a counter has a carry
-    // pending, which delays it by three cycles at most.
-    assign snapshot_load = req_synced && !ack_q && (carry_q == '0);
+    // The acknowledge rises only on a request and falls only once the
+    // request has fallen, or while the fence is up. In the core reset a
+    // request is answered at once with a snapshot of 0.
+    // Otherwise a snapshot waits while the upper half of a counter has a
+    // carry pending, which delays it by three cycles at most.
+    assign snapshot_load = !fence_synced && req_synced && !ack_q && (core_rst || (carry_q == '0));
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
             core_up_q <= 1'b0;
-            ack_q     <= 1'b1;
         end else begin
             core_up_q <= 1'b1;
-            ack_q     <= req_synced && (ack_q || snapshot_load);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        fence_ack_q <= fence_synced;
+        ack_q       <= !fence_synced && req_synced && (ack_q || snapshot_load);
     end
 
     // snapshot
     // The snapshot has no reset, because it must hold while an acknowledge
     // may still be on its way to hclk. It is never read before it is loaded.
     always_ff @(posedge clk) begin
-        if (core_rst) begin
-            if (!ack_q) begin
-                snapshot_q <= '0;
-            end
-        end else if (snapshot_load) begin
+        if (snapshot_load) begin
             for (int c = 0; c < 3; c++) begin
-                snapshot_q[c] <= {high_q[c], low_q[c]};
+                snapshot_q[c] <= core_rst ? 32'd0 : {high_q[c], low_q[c]};
             end
         end
     end
