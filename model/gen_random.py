@@ -125,8 +125,9 @@ def write_restarts(folder, beats, tiles):
     A restart at the first beat of a coded tile gives the whole stream's own
     chunks from that tile on, since the tile starts a frame and a frame's
     output does not depend on earlier frames; the model is held to that here.
-    Where the tuser beat's tile is discarded, the next tile continues a frame
-    that the restart never saw, so its chunks get a folder of their own.
+    Where the tuser beat's tile is discarded, the next complete tile starts a
+    frame that the stream itself continues, so its chunks get a folder of
+    their own.
     """
     starts = model_tile_starts(beats)
     whole = [(tile.frame_start, tile.chunks, tile.bins) for tile in tiles]

@@ -415,6 +415,8 @@ def accept_beats(beats):
     synced = False
     words = []
     frame_start = False
+    # the first complete tile after reset starts a frame in any case
+    restart = True
 
     for tuser, tlast, data in beats:
         if not synced:
@@ -428,13 +430,14 @@ def accept_beats(beats):
             result.errors += 1
             words = []
         if not words:
-            frame_start = bool(tuser)
+            frame_start = bool(tuser) or restart
         words.append(data)
 
         if len(words) == TILE_BEATS:
             if not tlast:
                 result.errors += 1
             result.tiles.append((unpack_tile(words), frame_start))
+            restart = False
             words = []
         elif tlast:
             result.errors += 1
