@@ -98,8 +98,8 @@ reason = "CTRL has one writable field, in bit 0, so the other write-data bits re
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.ack_q", "u_ahb.core_up_q", "u_ahb.ctrl_enable_q", "u_ahb.req_q", "u_mbist.done_q", "u_tap.bist_req_q"]
-reason = "counter handshake, core status and CTRL.ENABLE between clk and hclk, the BIST request from tck and BIST done from clk, each into a two-stage synchronizer"
+from = ["u_ahb.ack_q", "u_ahb.core_up_q", "u_ahb.ctrl_enable_q", "u_ahb.fence_ack_q", "u_ahb.fence_q", "u_ahb.req_q", "u_mbist.done_q", "u_tap.bist_req_q"]
+reason = "counter handshake and its fence after the fabric reset, core status and CTRL.ENABLE between clk and hclk, the BIST request from tck and BIST done from clk, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
