@@ -617,8 +617,8 @@ bench_port_reset_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILE
 # Counter reads across a fabric reset, on the configuration slave alone: a
 # BIN_COUNT read is cut by ahb_hresetn after a drawn wait, and a second read
 # in the first cycle after the release must return a value that the counter
-# held during that read. This is a listed miss, out of CI: the slave can
-# return the cut read's snapshot (see the README's open items).
+# held during that read, as must a read with the handshake idle. The run
+# prints the range of wait states of both kinds of read.
 SNAPSHOT_DIR := $(CHECKS_DIR)/ahb_snapshot
 SNAPSHOT_SEED ?= 1
 

@@ -31,6 +31,10 @@ module ahb_cfg_snapshot_tb;
     int unsigned bins_total = 0;
     int          errors = 0;
     int          stale = 0;
+    int          idle_waits_low = WAIT_LIMIT;
+    int          idle_waits_high = 0;
+    int          reset_waits_low = WAIT_LIMIT;
+    int          reset_waits_high = 0;
     int          seed = 1;
 
     always #(CLK_PERIOD_NS / 2) clk = ~clk;
@@ -141,6 +145,24 @@ module ahb_cfg_snapshot_tb;
                 errors++;
                 stale++;
             end
+            reset_waits_low = (waits < reset_waits_low) ? waits : reset_waits_low;
+            reset_waits_high = (waits > reset_waits_high) ? waits : reset_waits_high;
+            repeat ($urandom_range(4, 20)) @(posedge hclk);
+            #0.1;
+
+            // a read with the handshake idle
+            #(real'($urandom_range(0, 99)) / 100.0 * CLK_PERIOD_NS);
+            @(posedge hclk);
+            #0.1;
+            start_read(address_count);
+            finish_read(value, end_count, waits);
+            if (waits >= WAIT_LIMIT || int'(value) + LAG_COUNTS < int'(address_count) || value > end_count) begin
+                $display("ERROR: trial %0d: BIN_COUNT read %0d with the handshake idle after %0d wait states, expected %0d to %0d",
+                    trial, value, waits, address_count - LAG_COUNTS, end_count);
+                errors++;
+            end
+            idle_waits_low = (waits < idle_waits_low) ? waits : idle_waits_low;
+            idle_waits_high = (waits > idle_waits_high) ? waits : idle_waits_high;
             repeat ($urandom_range(4, 20)) @(posedge hclk);
             #0.1;
             if (errors >= 20) begin
@@ -149,6 +171,8 @@ module ahb_cfg_snapshot_tb;
         end
 
         $display("FIGURE ahb_snapshot_stale_reads %0d", stale);
+        $display("FIGURE ahb_counter_read_waits %0d to %0d with the handshake idle, %0d to %0d in the first cycle after a fabric reset",
+            idle_waits_low, idle_waits_high, reset_waits_low, reset_waits_high);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
