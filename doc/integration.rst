@@ -118,8 +118,10 @@ takes the reset at the fourth ``clk`` edge after ``rst_n`` falls, the stream
 ports' flags clear one edge before, and a pixel or chunk beat that completes
 at or before the third edge is lost with the tile or chunk that the reset
 cuts.
-``ahb_hresetn`` must be released on a rising edge of ``hclk``. ``trst_n``
-works with ``tck`` stopped.
+``ahb_hresetn`` must be released on a rising edge of ``hclk``. At power-up
+``rst_n`` and ``ahb_hresetn`` must both be asserted, with both clocks
+running, because the fabric reset also starts the counter handshake from a
+known state. ``trst_n`` works with ``tck`` stopped.
 
 Power
 -----
@@ -129,7 +131,7 @@ x and y) through its M8 and M9 mesh. M8 and M9 carry power only. Signals use
 M1 to M7. The notch at the north-east corner is free for the panel-link block,
 with no pins, cells or routing of ours in it.
 
-On the workload (a full-rate stream, about six bins per pixel) the block
+On the workload (a full-rate stream, 6.04 bins per pixel) the block
 draws 46.7 mW at TT and 0.7 V, 26 mW of it counted for the macros at their
 specified figures. The static drop is signed off with the VDD bump grid on
 the block's origin, where 8 VDD pads and 14 VSS pads lie wholly over the L:
@@ -170,7 +172,8 @@ timed together in any mode, so pulsing both could capture a value that the
 pattern does not expect.
 
 Memory BIST runs through the TAP: load MBIST_RUN, wait about 6 us (or poll
-MBIST_STATUS until bit 0 is set), then read MBIST_STATUS. Bits 1 to 8 are the
+MBIST_RUN's own register, which captures done, until it reads 1), then read
+MBIST_STATUS. Bits 1 to 8 are the
 tile-buffer macros (slot times four plus bank) and bits 9 to 12 the context
 macros of lanes 0 to 3; a set bit is a failing macro. Loading another
 instruction ends BIST, after which the encoder waits for a frame start.

@@ -47,7 +47,9 @@ Pixel input
 A tile is 1,024 beats in raster order, 16 beats a row. The first beat of a
 frame carries ``tuser``. ``tready`` is low while the core is in reset, while
 BIST runs, while CTRL.ENABLE is 0 at a tile's first beat, and while the slot
-for the next tile is still being coded.
+for the next tile is still being coded. In every other cycle ``tready`` is
+high. It rises at the first edge after the slot is freed, and within three
+``clk`` cycles of the ``hclk`` edge at which CTRL.ENABLE becomes 1.
 
 The core takes the reset at the fourth rising edge of ``clk`` after
 ``rst_n`` falls (the fifth where the fall comes too close to the first
@@ -64,7 +66,10 @@ for BIST: both flags clear one edge before BIST takes the datapath.
 
 After the core reset, beats are dropped (taken with ``tready`` high and
 discarded) until one carries ``tuser``, so coding always restarts at a frame
-start.
+start. While the input waits for ``tuser`` it is at a tile's first beat, so
+CTRL.ENABLE 0 holds ``tready`` low. After the core reset or BIST the first
+complete tile is coded as a frame start, even where the ``tuser`` beat that
+ended the wait was lost with a discarded tile.
 
 ============================ =================================================
 input                        outcome
@@ -84,8 +89,8 @@ A discarded tile is not coded and leaves no output. Beats dropped while
 waiting for ``tuser`` after the core reset are not errors. A beat with both
 ``tuser`` and ``tlast`` inside a tile counts twice: the tile in progress is
 discarded, and the one-beat tile that the beat starts ends early and is
-discarded too. A frame start is lost with its tile when that tile is
-discarded, so the next tile continues the frame before it. A frame that starts
+discarded too. Otherwise a frame start is lost with its tile when that tile
+is discarded, so the next tile continues the frame before it. A frame that starts
 while the previous frame's tiles are still being coded is coded after them, in
 order.
 
@@ -98,6 +103,12 @@ t+1, and ``tlast`` marks the last beat of tile t. The lanes' chunks of one tile
 interleave in a free order, and each lane's chunks keep their own order.
 ``tvalid`` is low while the core is in reset or BIST runs. Once ``tvalid`` is
 high, the beat and ``tlast`` hold until taken.
+
+The stream carries no mark of a cut, and a chunk that a core reset or BIST
+cuts never gets its other beats. A receiver learns of a core reset or BIST
+from outside the stream. It drops the partial chunk and the cut tile, takes
+the next beat as the first of a chunk, and decodes from the next chunks with
+the frame-start flag.
 
 Configuration registers
 -----------------------
@@ -122,15 +133,27 @@ offset  name            type reset        fields
 other   reserved        \-   \-           read 0, writes ignored, OKAY
 ======= =============== ==== ============ ===========================================
 
-The counters count on ``clk``. A read of a counter holds ``ahb_hreadyout`` low
-while a request and acknowledge handshake takes a snapshot of all three on
-``clk``, about eight ``hclk`` cycles, and returns the snapshot. Two reads of
-one counter while it changes each return a value that it held at some point
-between the read's address phase and its completion. While the core is in
-reset (STATUS bit 0 low), a counter read returns 0 at once. A counter read
-that the core reset reaches before its snapshot is taken returns 0. After a
-core reset that interrupted a counter read, STATUS bit 0 stays low until that
-read has ended, a few ``hclk`` cycles. STATUS and CTRL answer in one cycle.
+The counters count on ``clk``, and a counter moves one to three ``clk``
+cycles after the port event that it counts. A read of a counter holds
+``ahb_hreadyout`` low while a request and acknowledge handshake takes a
+snapshot of all three on ``clk``, and returns the snapshot. At the rated
+clocks that takes three or four wait states, one or two more where a
+counter's carry is pending, and eight to twelve for a read in the first
+cycle after the fabric reset. Two reads of one counter while it changes
+each return a value that it held at some point between the read's address
+phase and its completion. While the core is in reset (STATUS bit 0 low), a
+counter read returns 0 at once. STATUS bit 0 reaches ``hclk`` through two
+flip-flops, so it rises two or three ``hclk`` cycles after the core leaves
+reset, and a counter read in that time returns 0 at once. A counter read
+that the core reset reaches before its snapshot is taken returns 0. After
+the fabric reset a counter read waits until the handshake has settled,
+which the figure above includes. STATUS
+and CTRL answer in one cycle. Every other transfer completes with no wait
+state.
+
+STATUS bit 0 follows the core reset alone and reads 1 during BIST. Bit 1 is
+high from BIST's start until MBIST_RUN is no longer the instruction, after
+done too. During BIST a counter read returns its count.
 
 Test access port
 ----------------
@@ -150,8 +173,10 @@ MBIST_STATUS 1001   13 bits: bit 0 done, bits 1 to 12 the fail bits of macros 0
 
 Macros 0 to 7 are the tile-buffer macros, slot times four plus bank, and
 macros 8 to 11 the context macros of lanes 0 to 3. A run starts when
-MBIST_RUN becomes the instruction (Update-IR) and takes about 5,200 ``clk``
-cycles; done then rises and the fail bits hold. Loading MBIST_RUN again
+MBIST_RUN becomes the instruction (Update-IR). Done rises 5,131 ``clk``
+cycles after the TAP raises the request (two cycles of synchronizer, one to
+start, 5,120 March operations and eight to drain), and the fail bits
+hold. Loading MBIST_RUN again
 while it is the instruction keeps the request high, so the run carries on
 without a restart and a finished run still reads done. The run is polled
 through MBIST_RUN's own register, which captures done. Loading another
@@ -159,7 +184,8 @@ instruction ends the run, or aborts it with done low if it has not
 finished, and the encoder restarts as after a core reset, waiting for a
 frame start. Done and the fail bits stay readable through MBIST_STATUS
 until the next run starts or the core is reset, so a TAP reset after a
-finished run leaves them as they are. BIST leaves TILE_COUNT, BIN_COUNT and
+finished run leaves them as they are. Where MBIST_STATUS captures done 0, its
+fail bits read 0. BIST leaves TILE_COUNT, BIN_COUNT and
 ERROR_COUNT as they are.
 
 The request reaches the core through a synchronizer, so the pixel input and
@@ -168,9 +194,16 @@ Update-IR. A transfer that completes before then belongs to a tile or chunk
 that BIST cuts and is lost with it. After a core reset with MBIST_RUN still
 the instruction, BIST starts again a few cycles after the release, and the
 input can take up to two beats before it does, while the datapath is out
-of reset. Those beats are dropped,
-and a frame start among them is lost with its tile. MBIST_RUN loaded while
-the core is in reset starts its run in the same way, after the release.
+of reset. Those beats are dropped, and a frame start among them is lost
+with its tile. MBIST_RUN loaded while the core is in reset starts its run in
+the same way, after the release. ERROR_COUNT may or may not count a
+malformed tile whose last beat is taken after Update-IR and before the input
+stops.
+
+The manufacturer field of IDCODE (bits 11:1) is 0 and names no JEP106 maker.
+The TAP has the state machine, instruction register, BYPASS and IDCODE of
+IEEE 1149.1 but no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are
+not provided and their codes select BYPASS.
 
 Where requests meet
 -------------------

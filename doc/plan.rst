@@ -376,9 +376,18 @@ Throughput and latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane presents one bin a cycle, back-to-back bins of one context included.
-Reads follow at most every four cycles, so a lane runs without a bubble on
-pixels of four bins or more. The workload's pixels average about six. Four
-lanes give 3.6 Gbin/s at 900 MHz, which is 600 Mpixel/s at six bins a pixel.
+In steps 5 and 6 a lane runs without a bubble on pixels of four bins or
+more. Steps 0 to 4 take their 1,024 pixels and 384 row-cache words from bank
+0, one read a cycle, so they share 1,408 reads a tile, and there a lane runs
+without a bubble only from about 5.5 bins a pixel. The workload run codes the
+ten radiograph tiles of the workload case, at 6.04 bins a pixel. Four lanes
+give 3.6 Gbin/s at 900 MHz, which is 600 Mpixel/s at six bins a pixel.
+
+A tile takes as long as its busiest lane. Lane 3 takes the last pixel of
+every row, so on smooth images it codes 5 to 10% more bins than the others
+and the rate falls by about that much. A smooth radiograph-like image with
+noise, at 6.1 to 6.3 bins a pixel, codes at 0.932 to 0.964 bins per lane and
+cycle.
 A tile loads in 1,024 cycles and codes in about 6,144 with four lanes. The
 sustained figure that the specification asks for is 0.95 bins per lane and
 cycle over the workload run.
@@ -403,8 +412,9 @@ reset                 what it does
                       edges, so the core takes the reset at the fourth
                       ``clk`` edge after the pin falls. Only in scan mode
                       does the pin drive the core reset directly. Every
-                      ``clk`` flip-flop resets, the tile buffer is emptied, a
-                      BIST run is abandoned and its results cleared.
+                      ``clk`` flip-flop resets but the fail bits, the tile
+                      buffer is emptied, and a BIST run is abandoned with
+                      done low, so MBIST_STATUS reads no fail bits.
                       ``s_axis_pix_tready`` and ``m_axis_enc_tvalid`` take an
                       early reset from the second and third flip-flops, so
                       they clear at the third edge, one before the core,
@@ -419,7 +429,9 @@ reset                 what it does
                       directly as ``ahb_cfg``'s synchronous reset. CTRL
                       returns to its reset value and a counter read in flight
                       is abandoned. A transfer in the first cycle after
-                      release is taken. The core and TAP carry on.
+                      release is taken, and the next counter read waits for
+                      a fence through ``clk`` that clears the handshake. The
+                      core and TAP carry on.
 ``trst_n`` alone      clears the TAP's own flip-flops asynchronously, even with
                       ``tck`` stopped, so IDCODE is the instruction and the
                       BIST request is low. A BIST run in progress is
@@ -430,8 +442,8 @@ reset                 what it does
 ========= ======================== =================================== =============================
 mode      clocks                   held by case analysis                timed
 ========= ======================== =================================== =============================
-``func``  clk 1.111 ns, hclk 2.5   ``scan_mode`` 0, ``scan_en`` 0,      all functional paths
-          ns, tck 20 ns            BIST select 0
+``func``  clk 1.111 ns, hclk 2.5   ``scan_mode`` 0, ``scan_en`` 0       all functional paths, BIST
+          ns, tck 20 ns                                                 select's included
 ``shift`` clk and hclk 10 ns,      ``scan_mode`` 1, ``scan_en`` 1       scan shift through the chains
           one tester clock, tck 20
 ``bist``  as ``func``              ``scan_mode`` 0, ``scan_en`` 0,      BIST paths to the macros
@@ -470,8 +482,8 @@ w0), down(r0), once with a solid background and once with a checkerboard
 (bit j of word a is ``background ^ (j%2) ^ (a%2)``). The single-port tile
 buffer macros run over 256 words and the context macros over their 128,
 ignoring operations at higher addresses. Each collar compares read data
-locally into a sticky fail bit. A run takes about 5,200 cycles, under 6 us at
-900 MHz. Fail bits 0 to 7 are the tile-buffer macros ``4*slot + bank`` and
+locally into a sticky fail bit. Done rises 5,131 cycles after the request,
+under 6 us at 900 MHz. Fail bits 0 to 7 are the tile-buffer macros ``4*slot + bank`` and
 bits 8 to 11 the context macros of lanes 0 to 3. The request's fall ends the
 run, drops BIST select and lets the datapath restart as after the core reset.
 

@@ -115,7 +115,9 @@ TAP to BIST
 ``bist_req_tck`` is a flip-flop of the TAP, high while MBIST_RUN is the
 instruction. ``mbist_ctrl`` synchronizes it with ``sync_2ff``. ``bist_done``
 is a ``clk`` flip-flop, synchronized in the TAP, and qualifies
-``bist_result``, which stays stable while done is high.
+``bist_result``: the fail bits have no reset and change only at the edge at
+which done rises, and the TAP captures them ANDed with its synchronized
+done.
 
 Configuration
 -------------
@@ -123,5 +125,8 @@ Configuration
 ``ahb_cfg`` gives ``cfg_enable`` on ``clk`` after its synchronizer. It counts
 on ``clk``: ``tile_sent`` (one a pulse, one cycle after the ``tlast`` beat
 is taken), ``bins_coded`` (0 to 4 a cycle) and
-``input_error``, and reads them by handshake. ``bist_active`` and the core
-reset are synchronized into ``hclk`` for STATUS.
+``input_error``, and reads them by a four-phase handshake that moves only in
+turn. The fabric reset clears the request and raises a fence that ``clk``
+acknowledges, and the next request waits until ``clk`` has seen the fence
+rise and fall. ``bist_active`` and the core reset are synchronized into
+``hclk`` for STATUS.
