@@ -8,13 +8,16 @@
 set clock_trunk_layers M4-M7
 
 # Share of each layer's tracks that global routing keeps back for pin
-# access and for the detailed router's detours.
+# access and for the detailed router's detours. M6 keeps back less: it has
+# no cell pins to reach, and it is the only horizontal layer above the
+# macros, so every wire that crosses the tile buffer between its channels
+# takes it, and the edges at the macros' pin columns ran over by one track.
 set layer_adjustments {
     M2 0.30
     M3 0.25
     M4 0.25
     M5 0.25
-    M6 0.25
+    M6 0.15
     M7 0.25
 }
 
