@@ -58,7 +58,9 @@ covering test or run stands, as of the routed design of commit 3e02d51
      - ``ahb_hresetn`` is released on an ``hclk`` edge and used directly as
        the synchronous reset of ``ahb_cfg``, timed with the AHB budget.
      - Bench run ``reset_ahb`` (write and read in the first cycle after
-       release, reset alone in mid-traffic). Passes.
+       release, reset alone in mid-traffic), and ``ahb_snapshot_cut`` and
+       ``ahb_snapshot_core`` (counter reads across a fabric reset that cuts a
+       read, and across core resets of 3 to 80 cycles). All pass.
    * - DR5
      - A core reset alone in mid-frame kept the old estimates, the input
        resumed mid-frame, and the output carried no frame mark to
@@ -68,7 +70,9 @@ covering test or run stands, as of the routed design of commit 3e02d51
        contexts are initialized after reset as well as at each frame start,
        and the chunk header carries a frame-start flag.
      - Bench run ``reset_core`` (``rst_n`` alone mid-frame, output checked
-       from the next frame start). Passes.
+       from the next frame start), and ``reset_frame_start`` and
+       ``bist_frame_start`` (the frame start after the reset or BIST lost
+       with a discarded tile, the flag and the chunks checked). All pass.
    * - DR6
      - The plan placed half-word select and forwarding after the context read
        while also saying that only a register follows a macro output, so the
