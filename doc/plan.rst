@@ -627,6 +627,28 @@ Changes after freeze:
   later; nothing changes at the ports at the reset's fall. Synthesis gives
   68,129 cells and 16,215 registers (16,932.0 um2); the outline at freeze
   is unchanged.
+* The counter handshake of ``ahb_cfg`` moves only in turn. Only the fabric
+  reset clears the request, and it raises a fence through ``clk`` that
+  later requests wait for. The acknowledge rises only on a request, and a
+  read completes only on the answer to its own request.
+  The reason is a failing test: a read after a fabric reset that cut a
+  read, or after a core reset, could complete on the acknowledge of the
+  earlier request and return its snapshot (``ahb_snapshot_cut``, 68 of 400
+  reads, ``ahb_snapshot_core``, 14 reads in 5 of 300 tries, run record
+  r24).
+* The ``clk`` copy of CTRL.ENABLE is no longer reset by the core reset,
+  which set it to 1 for two cycles after the release and let a waiting
+  tile in while CTRL held 0 (``reset_enable``, r24).
+* ``pix_in`` codes the first complete tile after a core reset or BIST as a
+  frame start, where a discarded tile had taken the frame start that ended
+  the wait (``reset_frame_start``, ``bist_frame_start``, r24).
+* The BIST fail bits have no reset and change only as done rises, and the
+  TAP captures them ANDed with its synchronized done, where a core reset
+  within two ``tck`` cycles of Capture-DR read done 1 with the fail bits
+  cleared (``bist_status_reset``, r24).
+
+  With these four, synthesis gives 68,377 cells and 16,224 registers
+  (16,961.2 um2); the outline at freeze is unchanged.
 
 The outline at freeze is the one above. The die is the L inside a bounding
 box of 204.66 by 204.66 um (41,886 um2, the die area that sign-off reads), of
