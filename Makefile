@@ -189,7 +189,7 @@ FINAL_CHECKS := CHECK_SCAN_DB=$(BUILD)/final.odb SIM_DB=$(BUILD)/final.odb \
 
 .PHONY: signoff final_checks
 final_checks: $(BUILD)/final.odb
-	$(MAKE) checks check_views check_views_faults check_views_timing check_views_timing_faults \
+	$(MAKE) checks bench_netlist check_views check_views_faults check_views_timing check_views_timing_faults \
 	    check_views_route check_views_route_faults check_chip_top check_chip_top_faults $(FINAL_CHECKS)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

@@ -87,13 +87,7 @@
       "+test=malformed",
       "+test=ahb_regs",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_mem_s1b2",
-      "+test=ahb_snapshot_cut",
-      "+test=ahb_snapshot_core",
-      "+test=reset_enable",
-      "+test=reset_frame_start",
-      "+test=bist_frame_start",
-      "+test=bist_status_reset +sram_fault=u_mem_s0b1"
+      "+test=bist_fault +sram_fault=u_mem_s1b2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -206,6 +206,10 @@ bench_select_fault: $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES)
 # BENCH PASS with no ERROR line before it. A ~ in an entry stands for a space.
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "~") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+# The bench holds twelve runs at most, and the sign-off configuration lists
+# the directed runs beyond them as an extra bench of the same testbench.
+EXTRA_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(p.replace(" ", "~") for entry in tomllib.load(open("signoff/musanze_enc.toml", "rb"))["extra_bench"] for p in entry["plusargs"]))')
+BENCH_RUNS += $(EXTRA_RUNS)
 BENCH_NETLIST_DIR := $(CHECKS_DIR)/bench_netlist
 BENCH_NETLIST_SUFFIX := $(filter-out tb/models/%,$(BENCH_FILES))
 
@@ -217,7 +221,7 @@ define bench_on_netlist
 	  [ "$$(tail -n 1 $(4))" = "BENCH PASS" ] && ! grep -q "^ERROR" $(4); }
 endef
 
-bench_netlist: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) design.json
+bench_netlist: $(SIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) design.json signoff/musanze_enc.toml
 	@rm -rf $(BENCH_NETLIST_DIR) && mkdir -p $(BENCH_NETLIST_DIR)
 	@total=0; passed=0; \
 	for entry in $(BENCH_RUNS); do \

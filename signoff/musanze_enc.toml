@@ -79,6 +79,16 @@ name = ["scan_in*"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.45]
 
+# Directed runs beyond the bench's twelve, from the same testbench: counter
+# reads across the fabric and core resets, CTRL.ENABLE over a core reset,
+# the frame start after a core reset or BIST, and MBIST_STATUS across a core
+# reset. The project's own bench_netlist runs them on the netlists too.
+[[extra_bench]]
+top = "musanze_enc_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/musanze_enc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ahb_snapshot_cut", "+test=ahb_snapshot_core", "+test=reset_enable", "+test=reset_frame_start", "+test=bist_frame_start", "+test=bist_status_reset +sram_fault=u_mem_s0b1"]
+
 # structure of the final netlist
 [[allow]]
 what = "latch"
@@ -98,8 +108,8 @@ reason = "CTRL has one writable field, in bit 0, so the other write-data bits re
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.ack_q", "u_ahb.core_up_q", "u_ahb.ctrl_enable_q", "u_ahb.fence_ack_q", "u_ahb.fence_q", "u_ahb.req_q", "u_mbist.done_q", "u_tap.bist_req_q"]
-reason = "counter handshake and its fence after the fabric reset, core status and CTRL.ENABLE between clk and hclk, the BIST request from tck and BIST done from clk, each into a two-stage synchronizer"
+from = ["u_ahb.ack_q", "u_ahb.core_up_q", "u_ahb.ctrl_enable_q", "u_ahb.fence_ack_q", "u_ahb.fence_q", "u_ahb.req_q", "u_mbist.bist_sel_q", "u_mbist.done_q", "u_tap.bist_req_q"]
+reason = "counter handshake and its fence after the fabric reset, core status, BIST select (STATUS bit 1, timed in func) and CTRL.ENABLE between clk and hclk, the BIST request from tck and BIST done from clk, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
