@@ -400,28 +400,27 @@ bench_random_reset: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RANDOM_DESIG
 	    || { echo "bench_random_reset: the simulator stopped, see $(RESET_DIR)/batch.log"; exit 1; }
 	@$(call random_judge,$(RESET_DIR),bench_random_reset)
 
-# The core reset runs on a copy of the RTL whose class statistics are not
-# cleared by the core reset must fail with a chunk that differs. Seed 11's
-# core reset restarts coding at a tuser beat whose tile is discarded, so the
-# next tile is coded without a frame start, from the statistics that the
-# reset should have cleared.
+# The core reset runs on a copy of the pixel input that does not code the
+# first complete tile after the reset as a frame start must fail with a
+# chunk that differs. Seed 11's core reset restarts coding at a tuser beat
+# whose tile is discarded, so the next tile must carry the frame-start flag.
 RESET_FAULT_DIR := $(CHECKS_DIR)/faults/bench_random_reset
 RESET_FAULT_SEED := 11
-STATS_FAULT := tests/faults/rtl_stats_reset.py
+RESTART_FAULT := tests/faults/rtl_restart_frame.py
 
 bench_random_reset_fault: RESET_SEEDS := $(RESET_FAULT_SEED)
 bench_random_reset_fault: RESET_RUNS := random_reset_core
-bench_random_reset_fault: RANDOM_DESIGN := $(patsubst rtl/lane_model.sv,$(RESET_FAULT_DIR)/lane_model.sv,$(RTL_FILES))
-bench_random_reset_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL) $(STATS_FAULT)
+bench_random_reset_fault: RANDOM_DESIGN := $(patsubst rtl/pix_in.sv,$(RESET_FAULT_DIR)/pix_in.sv,$(RTL_FILES))
+bench_random_reset_fault: $(CELL_MODELS) $(MACRO_MODELS) $(BENCH_FILES) $(RTL_FILES) $(RANDOM_MODEL) $(RESTART_FAULT)
 	@rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)/cases
-	@python3 $(STATS_FAULT) rtl/lane_model.sv $(RESET_FAULT_DIR)/lane_model.sv
+	@python3 $(RESTART_FAULT) rtl/pix_in.sv $(RESET_FAULT_DIR)/pix_in.sv
 	@python3 model/gen_random.py --out $(RESET_FAULT_DIR)/cases $(RESET_CASE_OPTIONS) $(RESET_SEEDS) \
 	    > $(RESET_FAULT_DIR)/cases.txt || { echo "bench_random_reset_fault: the model could not write the case"; exit 1; }
 	@$(call random_rows,$(RESET_FAULT_DIR),$(RESET_FAULT_DIR)/cases,$(RESET_RUNS),$(RESET_SEEDS))
 	@$(call simulate_batch,$(RESET_FAULT_DIR)/bench.f,$(BENCH_TOP),$(RESET_FAULT_DIR)/runs.txt,$(RESET_FAULT_DIR)/logs,$(RESET_FAULT_DIR)/batch.log) \
 	    || { echo "bench_random_reset_fault: the simulator stopped, see $(RESET_FAULT_DIR)/batch.log"; exit 1; }
 	@if ( $(call random_judge,$(RESET_FAULT_DIR),bench_random_reset) ) > $(RESET_FAULT_DIR)/judge.txt; then \
-	    echo "bench_random_reset_fault: the run passed with the statistics left over the core reset"; exit 1; fi
+	    echo "bench_random_reset_fault: the run passed with no frame start forced after the core reset"; exit 1; fi
 	@grep -q "whose tile is discarded" $(RESET_FAULT_DIR)/logs/1.log \
 	    || { echo "bench_random_reset_fault: coding did not restart at a discarded tile, see $(RESET_FAULT_DIR)/logs/1.log"; exit 1; }
 	@grep -q "chunk [0-9]* differs" $(RESET_FAULT_DIR)/logs/1.log \
