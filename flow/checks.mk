@@ -19,8 +19,9 @@ stitch: $(BUILD)/3_1_stitch.odb
 
 # Each layout fault spoils a copy of a database, and of the chain file
 # where there is one, and the check that its "check:" line names must then
-# fail with the message on its "expect:" line. $(1) is the list of faults,
-# $(2) the database that they spoil.
+# fail with the message on its "expect:" line, in the mode of its "mode:"
+# line (func where it has none). $(1) is the list of faults, $(2) the
+# database that they spoil.
 define run_layout_faults
 	@mkdir -p $(CHECKS_DIR)/faults
 	@for fault in $(1); do \
@@ -28,10 +29,11 @@ define run_layout_faults
 	    out=$(CHECKS_DIR)/faults/$$name; \
 	    check=$$(sed -n 's/^# check: //p' $$fault); \
 	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    mode=$$(sed -n 's/^# mode: //p' $$fault); \
 	    $(call layout_check,$$fault,$$out.make.log,FAULT_DB_IN=$(2) FAULT_CHAINS_IN=$(SCAN_CHAINS) \
 	        FAULT_DB_OUT=$$out.odb FAULT_CHAINS_OUT=$$out.chains.txt) \
 	        || { echo "$$name: the fault could not be made, see $$out.make.log"; exit 1; }; \
-	    if $(call layout_check,$$check,$$out.log,CHECK_DB=$$out.odb CHECK_CHAINS=$$out.chains.txt); then \
+	    if $(call layout_check,$$check,$$out.log,CHECK_DB=$$out.odb CHECK_CHAINS=$$out.chains.txt CHECK_MODE=$${mode:-func}); then \
 	        echo "$$name: $$check passed on a spoiled design"; exit 1; \
 	    fi; \
 	    grep -q "$$expect" $$out.log || { echo "$$name: failed without '$$expect', see $$out.log"; exit 1; }; \

@@ -1,6 +1,7 @@
 # check: flow/check_sdc.tcl
+# mode: bist
 # expect: not found
-# The BIST select flip-flop renamed, so that its case analysis names nothing
+# The BIST select flip-flop renamed, so that bist's case analysis names nothing
 source tests/faults/fault_common.tcl
 
 set select [find_inst [lindex [lsort [lmap name [dict keys $inst_of] {
