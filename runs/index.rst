@@ -140,6 +140,16 @@ something is linked from its row.
      - +12.9 (FF, sign-off)
      - none after one relief round (4 edges after repair)
      - 0 (router and sign-off)
+   * - :doc:`r24_reset_faults`
+     - 7cb6028 (with the record)
+     - GDS, SIGNOFF PASS (28 passed, lock compared), hand-off views
+     - 80,033
+     - 12,691
+     - +68.2 / +113.1 (sign-off, SS)
+     - 0
+     - +12.6 (FF, sign-off)
+     - none after three relief rounds, with M6 keeping back 15%
+     - 0 (router and sign-off)
 
 Records of runs outside the layout flow:
 
@@ -192,3 +202,8 @@ Records of runs outside the layout flow:
   runs, ended by another instruction or by the TAP reset with the test
   clock stopped, and the interface now says that MBIST_RUN loaded again
   carries the run on.
+* :doc:`r24_reset_faults` (also a layout run, in the table): four faults
+  after a reset mended in ``ahb_cfg``, ``pix_in``, ``mbist_ctrl`` and
+  ``jtag_tap``, each with a directed run that fails before and passes
+  after, BIST select timed at speed in func, and the layout rebuilt from
+  synthesis and signed off again.
