@@ -141,7 +141,7 @@ something is linked from its row.
      - none after one relief round (4 edges after repair)
      - 0 (router and sign-off)
    * - :doc:`r24_reset_faults`
-     - 7cb6028 (with the record)
+     - 19abddd (with the record)
      - GDS, SIGNOFF PASS (28 passed, lock compared), hand-off views
      - 80,033
      - 12,691

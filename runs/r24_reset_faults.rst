@@ -132,11 +132,14 @@ holds it at 1 as before.
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record`` at 7cb6028 on the main build, 8
+``make signoff SIGNOFF_ARGS=--record`` at 19abddd on the main build, 8
 threads and 4 sign-off jobs pinned to eight cores, ran sign-off over the
 layout above (the stages were already built from the same inputs) and then
-the project's own checks on the final database. It took about 93 minutes
-with CI on the other seven cores.
+the project's own checks on the final database. The commits made while it
+ran, up to e78eeb2, change only the project's fault checks and
+``tb/survivors.rst``, and the record's commit message names 7cb6028, the
+head when the run ended. It took about 93 minutes with CI on the other
+seven cores.
 
 Sign-off's verdict (excerpt)::
 
@@ -159,7 +162,7 @@ coverage; sign-off's gate-level runs cover the twelve. The project's
 passed all 18 runs there (and on the placed netlist in CI).
 
 ======================= ===================== =====================
-figure                  r21 (3e02d51)         r24 (7cb6028)
+figure                  r21 (3e02d51)         r24 (19abddd)
 ======================= ===================== =====================
 setup at SS, func /     +38.6 / +67.3 /       +68.2 / +113.1 /
 bist / shift            +4,250.5 ps           +4,316.7 ps
