@@ -212,7 +212,9 @@ Other runs
 
 The random runs on the RTL with the new model: 150 of 150 reset runs
 (seeds 1 to 30) and 120 of 120 BIST runs (seeds 1 to 60) passed, and CI's
-200 random runs. Before the model followed the new frame-start rule, 9 reset
+200 random runs. On the final netlist, four-state from x with the cells'
+and the macros' models, 200 of 200 reset runs (seeds 1 to 40) and 60 of 60
+BIST runs (seeds 1 to 30) passed, in about 11 minutes on 7 threads. Before the model followed the new frame-start rule, 9 reset
 and 9 BIST runs failed with chunks that differ, all at a restart after a
 discarded tuser tile.
 
@@ -228,6 +230,11 @@ statistics fault as hidden. ``sdc_select_renamed`` renamed BIST select's
 flip-flop and expected func's case analysis to miss it; the fault now names
 bist, whose check fails on it as it should. Both steps passed when run
 again in that clone at e78eeb2.
+
+CI (``bash .ci/run``) then passed from a clean clone of 5a0ad17 with an
+empty home folder: 10 steps, 0 failed, in 3,006 s on 7 cores. The RTL step
+(sign-off's design, bench, mutants and coverage) took 1,171 s and the
+equivalence step 1,065 s, so CI now runs well over its 20-minute aim.
 
 Not done: the 38 bump offsets of r17 beyond sign-off's own were not run on
 this layout, nor the fault matrix of the netlist bench, nor the
