@@ -87,7 +87,7 @@ input_ns = [0.0, 0.45]
 top = "musanze_enc_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/musanze_enc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=ahb_snapshot_cut", "+test=ahb_snapshot_core", "+test=reset_enable", "+test=reset_frame_start", "+test=bist_frame_start", "+test=bist_status_reset +sram_fault=u_mem_s0b1"]
+plusargs = ["+test=ahb_snapshot_cut", "+test=ahb_snapshot_core", "+test=ahb_write_behind", "+test=reset_enable", "+test=reset_frame_start", "+test=bist_frame_start", "+test=bist_status_reset +sram_fault=u_mem_s0b1"]
 
 # structure of the final netlist
 [[allow]]

@@ -12,6 +12,9 @@ module musanze_enc_tb;
     localparam int STALL_LIMIT = 20000;
     localparam int CYCLE_LIMIT = 250000;
     localparam int AHB_WAIT_LIMIT = 64;
+    localparam int XFER_SLAVE = 0;
+    localparam int XFER_OTHER = 1;
+    localparam int XFER_IDLE = 2;
     localparam int BIST_TCK_LIMIT = 600;
     localparam int MARCH_CYCLES = 5120;
     // The plan gives no delay from Update-IR of MBIST_RUN to quiet ports. The bench allows what
@@ -889,6 +892,9 @@ module musanze_enc_tb;
     bit ahb_judging;
     logic [11:0] xfer_addr [16];
     logic        xfer_write [16];
+    // XFER_SLAVE is a transfer to this slave, XFER_OTHER a write to another slave (HSEL low) and
+    // XFER_IDLE an IDLE to this slave with HWRITE high, both of which this slave must ignore.
+    int          xfer_kind [16];
     logic [2:0]  xfer_size [16];
     logic [31:0] xfer_wdata [16];
     logic [31:0] xfer_rdata [16];
@@ -923,8 +929,8 @@ module musanze_enc_tb;
     end
 
     function automatic void drive_address(input int i);
-        ahb_hsel = 1'b1;
-        ahb_htrans = 2'b10;
+        ahb_hsel = xfer_kind[i] != XFER_OTHER;
+        ahb_htrans = xfer_kind[i] == XFER_IDLE ? 2'b00 : 2'b10;
         ahb_haddr = xfer_addr[i];
         ahb_hwrite = xfer_write[i];
         ahb_hsize = xfer_size[i];
@@ -987,6 +993,13 @@ module musanze_enc_tb;
         xfer_wdata[i] = data;
         xfer_rdata[i] = 'x;
         xfer_waits[i] = 0;
+        xfer_kind[i] = XFER_SLAVE;
+    endfunction
+
+    // A write of 0 to CTRL that this slave must not take, on another slave's select or as an IDLE.
+    function automatic void queue_ignored_write(input int i, input int kind);
+        queue_transfer(i, ADDR_CTRL, 1'b1, SIZE_WORD, 32'd0);
+        xfer_kind[i] = kind;
     endfunction
 
     task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, output int waits);
@@ -4252,6 +4265,127 @@ module musanze_enc_tb;
         $display("%0d tries, %0d counter reads, %0d judged wrong", CORE_TRIES, counter_reads, bad_reads);
     endtask
 
+    // Counter reads with a write presented behind them. While a read holds ahb_hreadyout low the
+    // bus already carries the master's next transfer, whose HWRITE is no part of the read. Each
+    // try is a read of a counter with the handshake idle, a second counter read right behind it,
+    // and then a write: to CTRL, to another slave, or an IDLE with HWRITE high. A third of the
+    // tries start instead with a fabric reset of one to six hclk cycles and a counter read in the
+    // first cycle after the release, with the write right behind it. More transfers drawn from
+    // all of these kinds and STATUS reads follow. Every read must end within twelve wait states
+    // (Interface, Configuration registers) with a value that the counter held during the read.
+    localparam int BEHIND_TRIES = 300;
+    localparam int COUNTER_WAIT_LIMIT = 12;
+
+    function automatic void queue_drawn_write(input int i);
+        case (draw(3))
+            0: queue_transfer(i, ADDR_CTRL, 1'b1, SIZE_WORD, CTRL_RESET);
+            1: queue_ignored_write(i, XFER_OTHER);
+            default: queue_ignored_write(i, XFER_IDLE);
+        endcase
+    endfunction
+
+    function automatic void note_waits(input int waits, inout int low, inout int high);
+        low = waits < low ? waits : low;
+        high = waits > high ? waits : high;
+    endfunction
+
+    task automatic run_ahb_write_behind();
+        int bad_reads;
+        int idle_low;
+        int idle_high;
+        int behind_low;
+        int behind_high;
+        int reset_low [7];
+        int reset_high [7];
+        bad_reads = 0;
+        idle_low = AHB_WAIT_LIMIT;
+        idle_high = 0;
+        behind_low = AHB_WAIT_LIMIT;
+        behind_high = 0;
+        for (int h = 0; h < 7; h++) begin
+            reset_low[h] = AHB_WAIT_LIMIT;
+            reset_high[h] = 0;
+        end
+        stage = "counter reads with a write behind them";
+        start_error_stream();
+        for (int try_index = 0; try_index < BEHIND_TRIES && !finished; try_index++) begin
+            int count;
+            int hold;
+            bit after_reset;
+            after_reset = draw(3) == 0;
+            hold = 1 + draw(6);
+            count = 0;
+            queue_transfer(count++, draw_counter(), 1'b0, SIZE_WORD, '0);
+            if (!after_reset) begin
+                queue_transfer(count++, draw_counter(), 1'b0, SIZE_WORD, '0);
+            end
+            queue_drawn_write(count++);
+            repeat (draw(6)) begin
+                case (draw(4))
+                    0: queue_transfer(count, draw_counter(), 1'b0, SIZE_WORD, '0);
+                    1: queue_transfer(count, ADDR_STATUS, 1'b0, SIZE_WORD, '0);
+                    default: queue_drawn_write(count);
+                endcase
+                count++;
+            end
+            repeat (8 + draw(12)) begin
+                @(posedge hclk);
+            end
+            if (after_reset) begin
+                ahb_busy = 1'b1;
+                next_hclk_cycle();
+                ahb_hresetn = 1'b0;
+                repeat (hold) begin
+                    next_hclk_cycle();
+                end
+                ahb_hresetn = 1'b1;
+            end
+            ahb_run(count, after_reset);
+            for (int i = 0; i < count; i++) begin
+                string where;
+                logic [31:0] value;
+                if (xfer_kind[i] != XFER_SLAVE || xfer_write[i]) begin
+                    continue;
+                end
+                value = xfer_rdata[i];
+                where = $sformatf("try %0d, transfer %0d of %0d%s: %s read after %0d wait states", try_index, i, count,
+                    after_reset ? $sformatf(" after a fabric reset of %0d hclk cycles", hold) : "",
+                    xfer_addr[i] == ADDR_STATUS ? "STATUS" : counter_name(xfer_addr[i]), xfer_waits[i]);
+                if (xfer_addr[i] == ADDR_STATUS) begin
+                    if (value !== 32'h1) begin
+                        bad_reads++;
+                        report_error($sformatf("%s reads %h, expected 00000001", where, value));
+                    end
+                    continue;
+                end
+                if (xfer_waits[i] > COUNTER_WAIT_LIMIT) begin
+                    bad_reads++;
+                    report_error($sformatf("%s, more than %0d", where, COUNTER_WAIT_LIMIT));
+                end else if ($isunknown(value) || (xfer_addr[i] == ADDR_ERROR_COUNT
+                    ? !error_count_held(longint'(value), xfer_address_cycle[i], xfer_end_cycle[i]) : value != 32'd0)) begin
+                    bad_reads++;
+                    report_error($sformatf("%s reads %0d", where, value));
+                end
+                if (i == 0 && after_reset) begin
+                    note_waits(xfer_waits[i], reset_low[hold], reset_high[hold]);
+                end else if (i == 0) begin
+                    note_waits(xfer_waits[i], idle_low, idle_high);
+                end else if (i == 1 && !after_reset) begin
+                    note_waits(xfer_waits[i], behind_low, behind_high);
+                end
+            end
+        end
+        stop_error_stream();
+        check_register(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after the writes behind counter reads");
+        $display("FIGURE write_behind_bad_reads %0d", bad_reads);
+        $display("FIGURE write_behind_waits %0d to %0d with the handshake idle, %0d to %0d right behind another counter read",
+            idle_low, idle_high, behind_low, behind_high);
+        for (int h = 1; h < 7; h++) begin
+            $display("FIGURE write_behind_reset_waits %0d to %0d after a fabric reset of %0d hclk cycles", reset_low[h], reset_high[h], h);
+        end
+        $display("%0d tries, %0d reads judged wrong", BEHIND_TRIES, bad_reads);
+    endtask
+
     // CTRL.ENABLE at 0 must hold the input through core resets, since AHB registers keep their values.
     task automatic run_reset_enable();
         int malformed;
@@ -4455,7 +4589,7 @@ module musanze_enc_tb;
                 "bist_frame_start": load_case("short");
             "random", "random_stalls", "random_reset_core", "random_reset_ahb", "random_reset_tap", "random_bist", "random_reset_pair",
                 "random_bist_in_reset", "random_bist_more": load_case("random");
-            "bist_fault", "ahb_snapshot_cut", "ahb_snapshot_core", "bist_status_reset": case_name = "none";
+            "bist_fault", "ahb_snapshot_cut", "ahb_snapshot_core", "ahb_write_behind", "bist_status_reset": case_name = "none";
             default: stop_on_error($sformatf("unknown test '%s'", test_name));
         endcase
         if (test_name == "stalls" || test_name == "random_stalls") begin
@@ -4521,6 +4655,7 @@ module musanze_enc_tb;
             "bist_fault": run_bist(1'b1);
             "ahb_snapshot_cut": run_ahb_snapshot_cut();
             "ahb_snapshot_core": run_ahb_snapshot_core();
+            "ahb_write_behind": run_ahb_write_behind();
             "reset_enable": run_reset_enable();
             "reset_frame_start": run_frame_start(1'b0);
             "bist_frame_start": run_frame_start(1'b1);
