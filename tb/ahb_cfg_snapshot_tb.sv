@@ -35,6 +35,8 @@ module ahb_cfg_snapshot_tb;
     int          idle_waits_high = 0;
     int          reset_waits_low = WAIT_LIMIT;
     int          reset_waits_high = 0;
+    int          behind_waits_low = WAIT_LIMIT;
+    int          behind_waits_high = 0;
     int          seed = 1;
 
     always #(CLK_PERIOD_NS / 2) clk = ~clk;
@@ -83,6 +85,14 @@ module ahb_cfg_snapshot_tb;
         ahb_htrans = 2'b00;
     endtask
 
+    // A write to another slave (HSEL low) presented behind a read, which the master holds until
+    // the read completes. Its HWRITE belongs to no transfer of this slave.
+    task automatic present_write_behind();
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b1;
+    endtask
+
     task automatic finish_read(output logic [31:0] value, output int unsigned count_at_end, output int waits);
         waits = 0;
         while (ahb_hreadyout !== 1'b1 && waits < WAIT_LIMIT) begin
@@ -120,7 +130,7 @@ module ahb_cfg_snapshot_tb;
         for (int trial = 0; trial < TRIALS; trial++) begin
             // a read cut by the fabric reset after a drawn wait
             hold = $urandom_range(0, 12);
-            reset_length = $urandom_range(1, 3);
+            reset_length = $urandom_range(1, 6);
             offset_ns = real'($urandom_range(0, 99)) / 100.0 * CLK_PERIOD_NS;
             #(offset_ns);
             @(posedge hclk);
@@ -163,6 +173,20 @@ module ahb_cfg_snapshot_tb;
             end
             idle_waits_low = (waits < idle_waits_low) ? waits : idle_waits_low;
             idle_waits_high = (waits > idle_waits_high) ? waits : idle_waits_high;
+
+            // a second read in the cycle where the first completes, with a write behind it
+            start_read(address_count);
+            present_write_behind();
+            finish_read(value, end_count, waits);
+            ahb_htrans = 2'b00;
+            ahb_hwrite = 1'b0;
+            if (waits >= WAIT_LIMIT || int'(value) + LAG_COUNTS < int'(address_count) || value > end_count) begin
+                $display("ERROR: trial %0d: BIN_COUNT read %0d right behind another after %0d wait states, expected %0d to %0d",
+                    trial, value, waits, address_count - LAG_COUNTS, end_count);
+                errors++;
+            end
+            behind_waits_low = (waits < behind_waits_low) ? waits : behind_waits_low;
+            behind_waits_high = (waits > behind_waits_high) ? waits : behind_waits_high;
             repeat ($urandom_range(4, 20)) @(posedge hclk);
             #0.1;
             if (errors >= 20) begin
@@ -171,8 +195,8 @@ module ahb_cfg_snapshot_tb;
         end
 
         $display("FIGURE ahb_snapshot_stale_reads %0d", stale);
-        $display("FIGURE ahb_counter_read_waits %0d to %0d with the handshake idle, %0d to %0d in the first cycle after a fabric reset",
-            idle_waits_low, idle_waits_high, reset_waits_low, reset_waits_high);
+        $display("FIGURE ahb_counter_read_waits %0d to %0d with the handshake idle, %0d to %0d right behind another counter read, %0d to %0d in the first cycle after a fabric reset",
+            idle_waits_low, idle_waits_high, behind_waits_low, behind_waits_high, reset_waits_low, reset_waits_high);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
