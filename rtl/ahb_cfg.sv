@@ -130,11 +130,13 @@ module ahb_cfg #(
 
     // reads
     // A counter read raises the request only when the handshake is idle and
-    // no fence is pending. A read that sees the core in reset before it
-    // raises a request completes at once with 0. Once raised, a request is
+    // no fence is pending, in its address phase or later while it waits.
+    // While it waits the bus carries the next transfer, so no bus signal
+    // takes part then. A read that sees the core in reset before it raises
+    // a request completes at once with 0. Once raised, a request is
     // answered even in the core reset, with a snapshot of 0.
-    assign req_start = !hrst && !drain_q && !req_q && !ack_synced && core_up_synced && !ahb_hwrite
-        && (hreadyout_q ? (taken && counter_word) : !own_q);
+    assign req_start = !hrst && !drain_q && !req_q && !ack_synced && core_up_synced
+        && (hreadyout_q ? (taken && counter_word && !ahb_hwrite) : !own_q);
 
     always_ff @(posedge hclk) begin
         if (hrst) begin
