@@ -4272,7 +4272,9 @@ module musanze_enc_tb;
     // tries start instead with a fabric reset of one to six hclk cycles and a counter read in the
     // first cycle after the release, with the write right behind it. More transfers drawn from
     // all of these kinds and STATUS reads follow. Every read must end within twelve wait states
-    // (Interface, Configuration registers) with a value that the counter held during the read.
+    // with a value that the counter held during the read, the first read in three or four (six
+    // to twelve after the fabric reset) and the one right behind it in six or seven (Interface,
+    // Configuration registers).
     localparam int BEHIND_TRIES = 300;
     localparam int COUNTER_WAIT_LIMIT = 12;
 
@@ -4366,12 +4368,26 @@ module musanze_enc_tb;
                     bad_reads++;
                     report_error($sformatf("%s reads %0d", where, value));
                 end
+                // No counter's carry is pending in this run, so the first read and the one right behind
+                // it take the wait states that the interface gives for those cases.
                 if (i == 0 && after_reset) begin
                     note_waits(xfer_waits[i], reset_low[hold], reset_high[hold]);
+                    if (xfer_waits[i] < 6) begin
+                        bad_reads++;
+                        report_error($sformatf("%s, fewer than six", where));
+                    end
                 end else if (i == 0) begin
                     note_waits(xfer_waits[i], idle_low, idle_high);
+                    if (xfer_waits[i] < 3 || xfer_waits[i] > 4) begin
+                        bad_reads++;
+                        report_error($sformatf("%s with the handshake idle, not three or four", where));
+                    end
                 end else if (i == 1 && !after_reset) begin
                     note_waits(xfer_waits[i], behind_low, behind_high);
+                    if (xfer_waits[i] < 6 || xfer_waits[i] > 7) begin
+                        bad_reads++;
+                        report_error($sformatf("%s right behind another counter read, not six or seven", where));
+                    end
                 end
             end
         end
