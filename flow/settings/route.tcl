@@ -12,8 +12,11 @@ set clock_trunk_layers M4-M7
 # no cell pins to reach, and it is the only horizontal layer above the
 # macros, so every wire that crosses the tile buffer between its channels
 # takes it, and the edges at the macros' pin columns ran over by one track.
+# M2 keeps back as much as M3 to M5. Where an M5 strap's stacks close M3
+# tracks, short nets cross the strap column on M2, and at 30% its edges
+# there ran over by one track in every relief round (run record r25).
 set layer_adjustments {
-    M2 0.30
+    M2 0.25
     M3 0.25
     M4 0.25
     M5 0.25
