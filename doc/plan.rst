@@ -412,8 +412,10 @@ reset                 what it does
                       edges, so the core takes the reset at the fourth
                       ``clk`` edge after the pin falls. Only in scan mode
                       does the pin drive the core reset directly. Every
-                      ``clk`` flip-flop resets but the fail bits, the tile
-                      buffer is emptied, and a BIST run is abandoned with
+                      ``clk`` flip-flop resets but the fail bits and those
+                      that the configuration slave shares with ``hclk``
+                      (the copy of CTRL.ENABLE, the counter handshake and
+                      its snapshot), the tile buffer is emptied, and a BIST run is abandoned with
                       done low, so MBIST_STATUS reads no fail bits.
                       ``s_axis_pix_tready`` and ``m_axis_enc_tvalid`` take an
                       early reset from the second and third flip-flops, so
@@ -649,6 +651,9 @@ Changes after freeze:
 
   With these four, synthesis gives 68,377 cells and 16,224 registers
   (16,961.2 um2); the outline at freeze is unchanged.
+* A counter read that waits for the handshake raises its request whatever
+  transfer the master presents behind it, where a write presented there
+  held the request low and hung the bus (``ahb_write_behind``, r25).
 
 The outline at freeze is the one above. The die is the L inside a bounding
 box of 204.66 by 204.66 um (41,886 um2, the die area that sign-off reads), of
