@@ -94,7 +94,10 @@ puts "views: wrote $out"
 # own shapes, unbloated, and inside that it closes each busy layer whole:
 # with the writer's default bloat, the obstruction round a pin covered its
 # neighbours' spacing, and a test top's router left a marker at one pin
-# (run record r10).
+# (run record r10). A bloat factor of 1 still grew the shapes by the pins
+# of four inputs into one obstruction that covered the gaps between their
+# wires, and the test top's router left a spacing marker at one of them
+# (r25), so the shapes are not grown at all.
 if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF) ne ""} {
     if {$::views_mode ne "func"} {
         fail "the abstract is written with the functional view"
@@ -102,7 +105,7 @@ if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF) ne ""} {
     set block [ord::get_db_block]
     set box [$block getDieArea]
     $block setDieArea [odb::Rect x [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    write_abstract_lef -bloat_factor 1 -edge_detail 2 $::env(VIEWS_LEF).tmp
+    write_abstract_lef -bloat_factor 0 -edge_detail 2 $::env(VIEWS_LEF).tmp
     file rename -force $::env(VIEWS_LEF).tmp $::env(VIEWS_LEF)
     puts "views: wrote $::env(VIEWS_LEF)"
 }
