@@ -150,6 +150,16 @@ something is linked from its row.
      - +12.6 (FF, sign-off)
      - none after three relief rounds, with M6 keeping back 15%
      - 0 (router and sign-off)
+   * - :doc:`r25_ahb_write_behind`
+     - 02cb452 (with the record)
+     - GDS, SIGNOFF PASS (28 passed, lock compared), hand-off views
+     - 80,135
+     - 12,633
+     - +44.3 / +77.4 (sign-off, SS)
+     - 0
+     - +13.3 (FF, sign-off)
+     - none with no relief round, with M2 keeping back 25%
+     - 0 (router and sign-off)
 
 Records of runs outside the layout flow:
 
@@ -207,3 +217,8 @@ Records of runs outside the layout flow:
   ``jtag_tap``, each with a directed run that fails before and passes
   after, BIST select timed at speed in func, and the layout rebuilt from
   synthesis and signed off again.
+* :doc:`r25_ahb_write_behind` (also a layout run, in the table): a counter
+  read hung by a write presented behind it, mended in ``ahb_cfg`` with a
+  directed run that fails before and passes after, M2 keeping back less of
+  its tracks for global routing, the abstract written without growing its
+  shapes, and the layout rebuilt from synthesis and signed off again.
