@@ -4,8 +4,8 @@ Design review
 The review of the plan raised DR1 to DR11 before design work, each with a
 failing case, and the plan was fixed before the RTL was written. A second
 reading of the plan later added DR12 to DR14. The last column says where the
-covering test or run stands, as of the routed design of commit 19abddd
-(run record r24) unless another run is named.
+covering test or run stands, as of the routed design of commit 02cb452
+(run record r25) unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,8 @@ covering test or run stands, as of the routed design of commit 19abddd
      - Estimates revised to about 56,000. The cell count is taken at every
        synthesis and compared with 50,000 placed instances, and the
        specification corrects the planned size if it stays off.
-     - Cell count at each synthesis, in the runs table: 68,171 synthesized
-       (sign-off's count) and 80,033 placed with four lanes (run record r24),
+     - Cell count at each synthesis, in the runs table: 68,437 synthesized
+       (sign-off's count) and 80,135 placed with four lanes (run record r25),
        so the specification corrects the planned size.
    * - DR10
      - Sign-off adds the specified macro power to the power that the macro's
@@ -120,8 +120,8 @@ covering test or run stands, as of the routed design of commit 19abddd
      - Sign-off gets run-time copies of the two macro views with internal and
        leakage power removed and timing unchanged.
      - The power report's macro power equals 8 x 2.5 + 4 x 1.5 = 26 mW.
-       Sign-off's power check gives 26.1 mW of 47.2 mW on the workload
-       (run record r24).
+       Sign-off's power check gives 26.1 mW of 46.8 mW on the workload
+       (run record r25).
    * - DR11
      - With every chain inside one arm, chains stay within 2% only if an
        arm's share of flip-flops is close to a multiple of 1/16 (a 59.7% west
@@ -156,11 +156,12 @@ covering test or run stands, as of the routed design of commit 19abddd
        integration notes for the test floor.
      - ``flow/check_capture.tcl`` times the crossings as one capture with
        both clocks from the tester clock. On the routed layout at SS the
-       worst hold slack is +317.7 ps from ``hclk`` to ``clk`` and +309.7 ps
+       worst hold slack is +187.7 ps from ``hclk`` to ``clk`` and +257.6 ps
        back, since the flow already repairs hold on these paths in shift
        mode, where both clocks come from one tester clock. The rule stays
        for margin. At FF (``make report_capture_fast``) the slacks are
-       +127.8 and +181.8 ps (run record r24; r09 gave +294.1 and +312.8 ps at
+       +65.1 and +147.3 ps (run record r25; r24 gave +317.7 and +309.7 ps at
+       SS, +127.8 and +181.8 ps at FF; r09 gave +294.1 and +312.8 ps at
        SS, +118.1 and +181.1 ps at FF).
    * - DR14
      - Six lanes, which the plan allowed, cannot reach 0.95 bins per lane and

@@ -100,9 +100,10 @@ by the views' insertion, hold repair in both modes at both corners, routing
 and extraction. It then times the top in each mode at each corner twice, by
 the views and by the block's own netlist and parasitics in one flat design,
 and compares the worst slack at each flip-flop of the top. In run record
-r24 the views were at most 0.46 ps optimistic and 1.05 ps pessimistic, and
-the top met setup and hold by both (hold at FF +20.05 ps in functional mode
-and in shift; r21 gave 0.16 and 0.82 ps, r11 0.32 and 0.97 ps). ``make check_chip_top_faults`` shows the comparison
+r25 the views were at most 0.15 ps optimistic and 0.91 ps pessimistic, and
+the top met setup and hold by both (hold at FF +45.06 ps in functional mode
+and +28.42 ps in shift; r24 gave 0.46 and 1.05 ps, r21 0.16 and 0.82 ps,
+r11 0.32 and 0.97 ps). ``make check_chip_top_faults`` shows the comparison
 failing on the writer's own views and on a fast view that is the slow one,
 which reads hold at the top 110.7 ps better than it is. The top has no
 power grid, so the block's supply was not tried at a chip's level.
@@ -132,11 +133,11 @@ M1 to M7. The notch at the north-east corner is free for the panel-link block,
 with no pins, cells or routing of ours in it.
 
 On the workload (a full-rate stream, 6.04 bins per pixel) the block
-draws 47.2 mW at TT and 0.7 V, 26 mW of it counted for the macros at their
+draws 46.8 mW at TT and 0.7 V, 26 mW of it counted for the macros at their
 specified figures. The static drop is signed off with the VDD bump grid on
 the block's origin, where 8 VDD pads and 14 VSS pads lie wholly over the L:
-2.06% (14.4 mV) on VDD and 1.19% (8.3 mV) on VSS, against 2.4% at this power
-(run record r24). Each VDD pad then carries about 8.4 mA.
+2.04% (14.3 mV) on VDD and 1.12% (7.9 mV) on VSS, against 2.4% at this power
+(run record r25). Each VDD pad then carries about 8.4 mA.
 
 The limit is 3% of the supply per rail at 1.25 times the workload's power,
 and drops in a hierarchy add. The block's own VDD drop is 2.6% at that

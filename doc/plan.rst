@@ -564,8 +564,8 @@ Power and IR drop
 The drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the
 workload's power, which is 2.4% or 16.8 mV at the workload's own power. The
 macros count 26 mW (8 x 2.5 + 4 x 1.5 mW). Sign-off's power analysis of the
-workload run at TT gives 47.2 mW in all (run record r24; 46.7 mW in r21,
-47.1 mW in r09 and r16), so the logic takes about 21 mW, and the block draws 67 mA from
+workload run at TT gives 46.8 mW in all (run record r25; 47.2 mW in r24,
+46.7 mW in r21, 47.1 mW in r09 and r16), so the logic takes about 21 mW, and the block draws 67 mA from
 0.7 V, about 1.1 W/mm2 over its 41,886 um2.
 
 Only a pad that lies wholly over the L feeds the block. With the VDD grid on
@@ -580,9 +580,9 @@ M5 and M6 straps pair every 5.4 um, and the M7 straps pair every 21.6 um. The
 10.8 um pitch also keeps at least one M9 strap of each net under every pad,
 wherever the pad falls on the 50 um grid.
 
-Sign-off's static analysis of the routed block gives 14.4 mV (2.06%) on VDD
-and 8.3 mV (1.19%) on VSS (sign-off run of r24; 2.05% and 1.11% in r21,
-2.08% and 1.16% in r16 and r17). The worst
+Sign-off's static analysis of the routed block gives 14.3 mV (2.04%) on VDD
+and 7.9 mV (1.12%) on VSS (sign-off run of r25; 2.06% and 1.19% in r24,
+2.05% and 1.11% in r21, 2.08% and 1.16% in r16 and r17). The worst
 VDD node is lane 2's context macro at the east edge (198.3, 31.8 um), about
 50 um from the nearest VDD pad at (150, 50 um), because the pads at x = 200
 um overhang the outline. With the bump grid offset from the origin, the
@@ -654,6 +654,8 @@ Changes after freeze:
 * A counter read that waits for the handshake raises its request whatever
   transfer the master presents behind it, where a write presented there
   held the request low and hung the bus (``ahb_write_behind``, r25).
+  Synthesis gives 68,449 cells and 16,224 registers (16,967.0 um2); the
+  outline at freeze is unchanged.
 
 The outline at freeze is the one above. The die is the L inside a bounding
 box of 204.66 by 204.66 um (41,886 um2, the die area that sign-off reads), of
