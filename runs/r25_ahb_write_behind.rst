@@ -206,11 +206,39 @@ sign-off run on the other eight. The RTL step took 794 s and the
 equivalence step 435 s. The bench on the placed netlist passed 19 of 19,
 and the three equivalence jobs proved the placed netlist in 12 to 33 s.
 
+CI passed again from a clean clone of bdeaba0, which holds this record's
+first text: 10 steps, 0 failed, in 2,246 s on 7 cores, beside the drop
+runs below on the other eight (the RTL step 934 s, the equivalence step
+589 s).
+
+Sign-off's static drop with the bump grid at the nine offsets that were
+worst in r17 (``make ir_offsets``, 3 runs side by side at 2 threads each),
+at the workload's power of this layout:
+
+=============== ============== ============== ==============================
+offset x, y     VDD drop       VSS drop       r21, VDD / VSS
+=============== ============== ============== ==============================
+0, 0            2.04%, 14.3 mV 1.12%, 7.9 mV  2.05% / 1.11%
+0, 45           2.22%, 15.5 mV 1.13%, 7.9 mV  2.24% / 1.04%
+1, 45           2.22%, 15.5 mV 1.14%, 8.0 mV  2.24% / 1.14%
+0, 46           2.15%, 15.1 mV 1.05%, 7.3 mV  2.17% / 0.99%
+45, 45          2.11%, 14.8 mV 1.11%, 7.8 mV  2.13% / 1.08%
+49, 45          2.09%, 14.6 mV 1.13%, 7.9 mV  2.11% / 1.09%
+47.5, 45        2.09%, 14.6 mV 1.11%, 7.8 mV  2.11% / 1.07%
+20, 32.5        1.32%, 9.2 mV  2.17%, 15.2 mV 1.32% / 2.14%
+20, 27.5        1.35%, 9.5 mV  1.98%, 13.9 mV 1.36% / 1.95%
+20, 30          1.33%, 9.3 mV  1.93%, 13.5 mV 1.34% / 1.90%
+=============== ============== ============== ==============================
+
+The first row is sign-off's own run at the origin. All are within the 2.4%
+limit. The other 38 offsets of r17 and the offsets between samples were
+not run on this layout.
+
 ``make picture`` wrote the pictures of the placed and the routed design
 from this layout.
 
-Not done: the 38 bump offsets of r17 beyond sign-off's own were not run on
-this layout, nor the fault matrix of the netlist bench, nor the
+Not done: the other 38 bump offsets of r17 were not run on this layout,
+nor the fault matrix of the netlist bench, nor the
 equivalence listed misses. The paths from BIST select were not timed apart
 on this layout as in r24; sign-off's slack check covers them with the
 rest.
