@@ -234,11 +234,23 @@ The first row is sign-off's own run at the origin. All are within the 2.4%
 limit. The other 38 offsets of r17 and the offsets between samples were
 not run on this layout.
 
+``make bench_netlist_fault_matrix`` on this layout's routed netlist, at
+``-j6`` in 2 minutes, gave r17's counts for every fault on the twelve runs
+of the bench: the tile-buffer gate and the clock-gate enable fail 12 of
+12, the row-cache read gate, the row-cache flip-flop past its gate and
+byte 0 on the other slot's gate 11 of 12 (the BIST run with a planted
+macro fault passes), and byte 0 past its gate 0 of 12. Of the seven
+directed runs, ``ahb_snapshot_cut``, ``ahb_snapshot_core``,
+``ahb_write_behind`` and ``bist_status_reset`` code no tile and pass on
+every fault but the clock-gate enable (the tile-buffer gate also fails
+``bist_status_reset``), and ``reset_enable``, ``reset_frame_start`` and
+``bist_frame_start`` fail on every fault but byte 0 past its gate, which
+no run fails.
+
 ``make picture`` wrote the pictures of the placed and the routed design
 from this layout.
 
 Not done: the other 38 bump offsets of r17 were not run on this layout,
-nor the fault matrix of the netlist bench, nor the
-equivalence listed misses. The paths from BIST select were not timed apart
-on this layout as in r24; sign-off's slack check covers them with the
-rest.
+nor the equivalence listed misses. The paths from BIST select were not
+timed apart on this layout as in r24; sign-off's slack check covers them
+with the rest.
