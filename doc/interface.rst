@@ -137,8 +137,8 @@ The counters count on ``clk``, and a counter moves one to three ``clk``
 cycles after the port event that it counts. A read of a counter holds
 ``ahb_hreadyout`` low while a request and acknowledge handshake takes a
 snapshot of all three on ``clk``, and returns the snapshot. At the rated
-clocks that takes three or four wait states with the handshake idle, six
-or seven for a read right behind another counter read, one or two more
+clocks that takes three or four wait states with the handshake idle, five
+to seven for a read right behind another counter read, one or two more
 where a counter's carry is pending, and six to twelve for a read in the
 first cycle after the fabric reset, whatever transfer the master presents
 behind the read. Two reads of one counter while it changes

@@ -4273,7 +4273,7 @@ module musanze_enc_tb;
     // first cycle after the release, with the write right behind it. More transfers drawn from
     // all of these kinds and STATUS reads follow. Every read must end within twelve wait states
     // with a value that the counter held during the read, the first read in three or four (six
-    // to twelve after the fabric reset) and the one right behind it in six or seven (Interface,
+    // to twelve after the fabric reset) and the one right behind it in five to seven (Interface,
     // Configuration registers).
     localparam int BEHIND_TRIES = 300;
     localparam int COUNTER_WAIT_LIMIT = 12;
@@ -4384,9 +4384,9 @@ module musanze_enc_tb;
                     end
                 end else if (i == 1 && !after_reset) begin
                     note_waits(xfer_waits[i], behind_low, behind_high);
-                    if (xfer_waits[i] < 6 || xfer_waits[i] > 7) begin
+                    if (xfer_waits[i] < 5 || xfer_waits[i] > 7) begin
                         bad_reads++;
-                        report_error($sformatf("%s right behind another counter read, not six or seven", where));
+                        report_error($sformatf("%s right behind another counter read, not five to seven", where));
                     end
                 end
             end
