@@ -148,11 +148,9 @@ workload itself.
 
 The drop depends on where the chip's bump grid falls on the block. At 47
 other offsets, sampled on a 10 um grid and more finely near the worst, the
-drop stayed within the limit on both nets on the layout before r21, at
-worst 2.27% on VDD (VDD grid offset by 0 and 45 um) and 2.25% on VSS (20
-and 32.5 um), see r17. On the current layout the nine offsets that were
-worst give at most 2.24% on VDD (0 and 45 um) and 2.14% on VSS (20 and
-32.5 um), see r21. Offsets between the samples were not run. The block should be placed with its
+drop stays within the limit on both nets on the current layout, at worst
+2.22% on VDD (VDD grid offset by 0 and 45 um) and 2.17% on VSS (20 and
+32.5 um), see r25 and r26. Offsets between the samples were not run. The block should be placed with its
 origin on a VDD bump site, as signed off; for any other offset, ``make
 ir_offsets IR_OFFSETS=x_y`` runs sign-off's drop check with the bumps
 there.

@@ -586,8 +586,8 @@ and 7.9 mV (1.12%) on VSS (sign-off run of r25; 2.06% and 1.19% in r24,
 VDD node is lane 2's context macro at the east edge (198.3, 31.8 um), about
 50 um from the nearest VDD pad at (150, 50 um), because the pads at x = 200
 um overhang the outline. With the bump grid offset from the origin, the
-number of pads over the L changes, and r17 gives the drop at sampled
-offsets. Drops add across a hierarchy, so the 0.32% left on VDD at the
+number of pads over the L changes, and r25 and r26 give the drop at
+sampled offsets. Drops add across a hierarchy, so the 0.32% left on VDD at the
 workload (0.4% at 1.25 times) is what the chip may add above the block's
 straps, which the integration notes state.
 

@@ -222,3 +222,9 @@ Records of runs outside the layout flow:
   directed run that fails before and passes after, M2 keeping back less of
   its tracks for global routing, the abstract written without growing its
   shapes, and the layout rebuilt from synthesis and signed off again.
+* :doc:`r26_offsets_and_misses`: on r25's layout, at 3127eca, sign-off's
+  static drop at the other 38 bump offsets of r17 (all within the limit,
+  at worst 2.10% on VDD and 1.93% on VSS), the five equivalence jobs that
+  stay in as listed misses (none finds its fault), and sign-off's bench and
+  mutant checks after the interface gave five to seven wait states for a
+  counter read right behind another.
