@@ -4,9 +4,8 @@ r26: the other 38 bump offsets, the equivalence listed misses and the wait state
 This record runs on r25's layout what r25 left out: sign-off's static drop
 at the 38 offsets of the chip's bump grid that r17 sampled and r25 did not
 rerun, and the five equivalence jobs that stay in as listed misses. It
-also holds the runs after the interface gave five to seven wait states,
-not six or seven, for a counter read right behind another counter read
-(3127eca). The RTL, the constraints and the layout scripts are those of
+also holds the runs after the interface gave five to seven wait states
+for a counter read right behind another counter read (3127eca). The RTL, the constraints and the layout scripts are those of
 r25 (02cb452), so the layout was not rebuilt; every run here read r25's
 databases.
 
